@@ -1,0 +1,430 @@
+Interface
+=========
+
+Chirk-AES encrypts masked 128-bit blocks with masked AES-128 round keys that an outside key manager
+has expanded. Data, keys and results never appear unmasked at the ports. This chapter gives what is
+seen at the ports and registers, and it is the reference for the testbench.
+
+Encoding
+--------
+
+Every byte *s* of a block or round key travels as four shares in GF(2^8) with the AES polynomial
+x^8 + x^4 + x^3 + x + 1 (0x11B). Shares 0 and 1 form set A and shares 2 and 3 form set B.
+
+.. math::
+
+   s = a_0 \oplus L_A a_1 = b_0 \oplus L_B b_1
+
+The codes are the public constants L_A = 0x02 and L_B = 0x03. A codeword is consistent when
+a0 ^ b0 = LA*a1 ^ LB*b1. The encoder may choose a1 and b1 freely, and they need not be equal.
+
+A block or a round key is sent as four beats of 128 bits. Beat *k* carries share *k* of all sixteen
+bytes, and byte *i* (in the byte order of FIPS-197, input byte 0 first) occupies bits 8i+7 to 8i.
+
+Ports
+-----
+
+All ports are active high unless the name ends in ``_n``. Every input is sampled on the rising edge
+of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - datapath clock, 155 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     -
+     - core reset, asynchronous assertion
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - register port clock, 50 MHz
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     -
+     - register port reset
+   * - ``trng_clk``
+     - in
+     - 1
+     -
+     - entropy input clock, 24 MHz
+   * - ``trng_rst_n``
+     - in
+     - 1
+     -
+     - entropy input reset
+   * - ``din_valid``
+     - in
+     - 1
+     - core_clk
+     - input beat offered
+   * - ``din_ready``
+     - out
+     - 1
+     - core_clk
+     - input beat taken when both are high
+   * - ``din_data``
+     - in
+     - 128
+     - core_clk
+     - one share of the sixteen plaintext bytes
+   * - ``din_beat``
+     - in
+     - 2
+     - core_clk
+     - share index of the beat
+   * - ``din_tag``
+     - in
+     - 5
+     - core_clk
+     - key slot, held for all four beats
+   * - ``dout_valid``
+     - out
+     - 1
+     - core_clk
+     - output beat, no back pressure
+   * - ``dout_data``
+     - out
+     - 128
+     - core_clk
+     - one share of the ciphertext, zero when faulted
+   * - ``dout_beat``
+     - out
+     - 2
+     - core_clk
+     - share index of the beat
+   * - ``dout_fault``
+     - out
+     - 1
+     - core_clk
+     - the block failed its check or had no key
+   * - ``key_valid``
+     - in
+     - 1
+     - core_clk
+     - round-key beat offered
+   * - ``key_ready``
+     - out
+     - 1
+     - core_clk
+     - round-key beat taken when both are high
+   * - ``key_data``
+     - in
+     - 128
+     - core_clk
+     - one share of a round key
+   * - ``key_slot``
+     - in
+     - 5
+     - core_clk
+     - key slot 0 to 31
+   * - ``key_round``
+     - in
+     - 4
+     - core_clk
+     - round key 0 to 10
+   * - ``key_beat``
+     - in
+     - 2
+     - core_clk
+     - share index
+   * - ``trng_valid``
+     - in
+     - 1
+     - trng_clk
+     - entropy word offered, taken in the same cycle
+   * - ``trng_data``
+     - in
+     - 32
+     - trng_clk
+     - entropy word
+   * - ``cfg_req``
+     - in
+     - 1
+     - cfg_clk
+     - register access request, four-phase
+   * - ``cfg_we``
+     - in
+     - 1
+     - cfg_clk
+     - write when 1
+   * - ``cfg_addr``
+     - in
+     - 8
+     - cfg_clk
+     - byte address, bits 1 and 0 ignored
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - cfg_clk
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - cfg_clk
+     - acknowledge
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - cfg_clk
+     - read data, valid while ``cfg_ack`` is high
+   * - ``alarm``
+     - out
+     - 1
+     - core_clk
+     - fault alarm, held until cleared
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 0 in functional mode
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - S
+     - per chain
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - S
+     - per chain
+     - scan chain outputs
+
+``din_ready``, ``key_ready``, ``dout_*``, ``alarm``, ``cfg_ack`` and ``cfg_rdata`` are driven
+directly by flip-flops. ``test_mode`` and ``scan_en`` must be 0 in functional operation.
+
+Input port
+----------
+
+A block is four beats in the order 0, 1, 2, 3, with ``din_tag`` equal on all four. A beat is taken
+in a cycle in which ``din_valid`` and ``din_ready`` are both high. The port holds one block. Beats
+0 to 2 are taken as soon as the buffer has room. The last beat is taken only when the block can
+enter a slot in the next cycle, so a block can wait with three beats taken for as long as both
+slots are busy.
+
+A beat 0 always starts a new block and discards any beats already taken of an unfinished one. A
+beat whose ``din_beat`` is not the next one expected is dropped, and sets the sticky status bit
+FRAMING. After ``core_rst_n`` the port therefore drops beats until a beat 0.
+
+``din_ready`` is low while ``core_rst_n`` is asserted and after it until every keystream generator
+is seeded (status bit SEEDED, see Entropy).
+
+Key slots
+---------
+
+A round key is loaded as 44 beats, round 0 beat 0 first and round 10 beat 3 last. Beats of one
+load may come in any order after the first, and beats of loads of several slots may be interleaved.
+Each slot has a valid and a loading bit.
+
+- A beat of round 0 beat 0 starts a load. The slot becomes loading and not valid. A second such beat
+  while the slot is loading restarts the load and changes nothing else.
+- Any other beat for a slot that is not loading is dropped, and sets the sticky status bit KEYSEQ.
+- The slot becomes valid, and stops loading, when its round 10 beat 3 has been written.
+- ``core_rst_n`` clears every valid and loading bit.
+- Writing KEY_CANCEL with a slot number clears that slot's loading bit. The slot is then neither
+  valid nor loading.
+
+A block takes its slot's state when its beat 0 is taken. A block whose slot is valid then is an
+admitted block, and it runs with the key that the slot held at that time, however long it waits. A
+load into that slot writes nothing until every admitted block of the slot has left its slot. The key
+port holds one beat, so ``key_ready`` stays low meanwhile. The longest such wait is two block times
+and a beat, 410 cycles at eight lanes.
+
+A block whose slot is loading when its beat 0 is taken waits, with beats 0 to 2 taken and no key
+added, until the slot becomes valid, and then runs with the new key. If the load is cancelled, the
+block is answered as a block with no key.
+
+A block whose slot is neither valid nor loading is a block with no key. It runs through the design
+with the normal latency, and its result is a zero block with ``dout_fault`` set. It sets the sticky
+status bit NOKEY, and it does not raise ``alarm``.
+
+``key_ready`` is low while ``core_rst_n`` is asserted. It falls in the cycle after a beat is taken
+and rises again once that beat is written, in three cycles when nothing delays it.
+
+Output port
+-----------
+
+The result of a block is sent as four beats in consecutive cycles, beats 0 to 3, with
+``dout_valid`` high and ``dout_beat`` giving the share. ``dout_fault`` has the same value on all
+four beats. The port has no back pressure.
+
+With a slot free and the generators seeded, beat 0 of the result comes exactly 203 cycles after
+the cycle in which the last input beat was taken, at eight lanes (363 cycles at four lanes). The
+figure is the same for every block, for data, keys and faults alike.
+
+With both slots busy the design delivers one block every 100 cycles at eight lanes (180 at four).
+
+Fault detection
+---------------
+
+Every result byte is checked against its code before it leaves. Where any byte fails, all sixteen
+bytes of all four beats are sent as zero, ``dout_fault`` is set and ``alarm`` rises. An
+inconsistent codeword in an input block or in a round key therefore gives a faulted result, since
+the check runs on the result. A disagreement between the two copies of the control also raises
+``alarm``, and the block in flight is then faulted or the mismatch is caught by the check.
+
+``alarm`` stays high until ALARM_CLEAR is written, and the clear takes effect only when no new fault
+arrives in the same cycle. FAULT_COUNT counts faulted blocks and control mismatches, saturating at
+0xFFFF.
+
+Entropy
+-------
+
+``trng_data`` is taken in each ``trng_clk`` cycle in which ``trng_valid`` is high, into an
+eight-word FIFO, and from there into a pool of 256 words. Where the FIFO is full, the word is
+dropped, the sticky status bit OVERRUN is set and OVERRUN_COUNT counts it. The FIFO is full while
+the pool is full, so an unread pool overruns.
+
+Each multiply lane has its own keystream generator. After ``core_rst_n`` the generators are
+unseeded. Each must fold in nine pool words and then run 32 cycles before the status bit SEEDED
+rises, and ``din_ready`` stays low until it does. Pool words are handed out one a cycle, to the
+lanes in turn, as they arrive. At eight lanes seeding takes 72 pool words.
+
+Once seeded, one lane in turn folds in a new pool word every RESEED_INTERVAL cycles, while it runs.
+When the pool is empty at that time, the reseed is skipped and counted in SKIPPED_RESEEDS. A reseed
+read and a pool write in the same cycle are both done, the write one cycle later.
+
+Register port
+-------------
+
+An access is a four-phase handshake on ``cfg_clk``. The host raises ``cfg_req`` with ``cfg_we``,
+``cfg_addr`` and ``cfg_wdata`` held stable. The block performs the access in the core clock domain
+and raises ``cfg_ack``, with ``cfg_rdata`` valid for a read. The host then drops ``cfg_req``, and
+the block drops ``cfg_ack``. The next request may start once ``cfg_ack`` is low. An access takes
+about four ``cfg_clk`` cycles and four ``core_clk`` cycles. A write returns ``cfg_rdata`` as 0.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x00
+     - ID
+     - RO
+     - 0xC4AE01nn
+     - bits 7 to 0 give LANES, bits 15 to 8 the version (1)
+   * - 0x04
+     - CTRL
+     - RW
+     - 0x00000001
+     - bit 0 enables periodic reseeds (seeding after reset is never disabled)
+   * - 0x08
+     - STATUS
+     - RO, W1C
+     - 0x00000000
+     - bit 0 SEEDED, 1 ALARM, 2 NOKEY, 3 KEYSEQ, 4 FRAMING, 5 POOL_EMPTY, 6 OVERRUN
+   * - 0x0C
+     - ALARM_CLEAR
+     - WO
+     -
+     - writing bit 0 as 1 clears ``alarm``
+   * - 0x10
+     - FAULT_COUNT
+     - RO
+     - 0
+     - bits 15 to 0, faulted blocks and control mismatches
+   * - 0x14
+     - POOL_LEVEL
+     - RO
+     - 0
+     - bits 8 to 0, words in the pool
+   * - 0x18
+     - SKIPPED_RESEEDS
+     - RO
+     - 0
+     - bits 15 to 0
+   * - 0x1C
+     - RESEED_INTERVAL
+     - RW
+     - 256
+     - bits 15 to 0, cycles between reseeds; values below 16 act as 16
+   * - 0x20
+     - KEY_VALID
+     - RO
+     - 0
+     - one bit for each key slot
+   * - 0x24
+     - KEY_LOADING
+     - RO
+     - 0
+     - one bit for each key slot
+   * - 0x28
+     - KEY_CANCEL
+     - WO
+     -
+     - bits 4 to 0 slot, bit 8 as 1 cancels that slot's load
+   * - 0x2C
+     - OVERRUN_COUNT
+     - RO
+     - 0
+     - bits 15 to 0, entropy words dropped
+
+STATUS bits 0, 1 and 5 follow the design. Bits 2, 3, 4 and 6 are sticky and are cleared by writing
+1 to them. An event in the same cycle as the clear leaves the bit set. Counters saturate. Addresses
+not listed read as 0 and ignore writes. A read returns the value in the core cycle of the access.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer in its own domain. A
+reset must last at least 125 ns for ``core_rst_n`` and ``trng_rst_n``, and 60 ns for ``cfg_rst_n``,
+which is three cycles of the slowest clock that each one meets. The resets may be asserted in any
+order and at any time, alone or together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - what survives
+     - accesses in progress
+   * - ``core_rst_n``
+     - blocks in flight and their results, key valid and loading bits, generators, pool level,
+       alarm, status and all registers
+     - pool and key bank contents (unreachable)
+     - a register access is held and performed once the core leaves reset; entropy words are dropped
+   * - ``cfg_rst_n``
+     - the register port's handshake
+     - all core state and registers
+     - a register access is abandoned with no acknowledge
+   * - ``trng_rst_n``
+     - the entropy FIFO and its words
+     - the pool and everything else
+     - none
+
+No port takes a transfer while the logic behind it is in reset. ``din_ready`` and ``key_ready`` are
+low during ``core_rst_n``. ``cfg_ack`` stays low during ``cfg_rst_n``, and a request made during
+``core_rst_n`` is acknowledged only after the core leaves it. ``trng_valid`` is ignored during
+``trng_rst_n`` and during ``core_rst_n``.
+
+A beat offered in the first cycle after ``core_rst_n`` is released is not taken, because
+``din_ready`` stays low until seeding ends. A round-key beat is taken from the third ``core_clk``
+cycle after release. A register request made in the first ``cfg_clk`` cycle after ``cfg_rst_n`` is
+released is served normally.
+
+Scan
+----
+
+With ``test_mode`` high every clock gate is open and every reset synchronizer passes its reset port
+straight through. With ``scan_en`` high the flip-flops form S chains from ``scan_in[i]`` to
+``scan_out[i]``, each chain in one clock domain and no longer than 600 flip-flops. The chain order is
+written by the layout flow.
