@@ -74,19 +74,21 @@ of the lane, passed through a fused squaring.
      - x^15
      - XH
    * - P3
-     - XH to the sixteenth
      - X3 to the fourth
+     - XH to the sixteenth
      - x^252
      - XH
    * - P4
-     - XH
      - X squared once
+     - XH
      - x^254
      - XH
 
 Products P1 and P2 multiply two sharings of one value. Their second operand is therefore a second
 sharing, refreshed with its own random byte and held in the register XR, so that no cross term of
-the multiply depends on both shares of one sharing. XR is written with x refreshed when the chain is
+the multiply depends on both shares of one sharing. The first operand f always comes from X or X3 and
+the second operand g from XR or XH. With that order, a glitch in the operand select never shows both
+shares of one sharing to one partial product, which the order x^240*x^12 and x^252*x^2 would do. XR is written with x refreshed when the chain is
 loaded, and with x^3 refreshed by a second random byte w when P1 returns. Each chain holds four
 registers of 32 bits (X, XR, X3 and XH).
 
