@@ -294,7 +294,9 @@ the pool is full, so an unread pool overruns.
 Each multiply lane has its own keystream generator. After ``core_rst_n`` the generators are
 unseeded. Each must fold in nine pool words and then run 32 cycles before the status bit SEEDED
 rises, and ``din_ready`` stays low until it does. Pool words are handed out one a cycle, to the
-lanes in turn, as they arrive. At eight lanes seeding takes 72 pool words.
+lanes in turn, as they arrive, until every generator reports seeded. At eight lanes seeding takes
+at least 72 pool words, and the words that arrive during the last generator's 32 cycles of warm-up
+are handed out as well (77 when words arrive in every ``trng_clk`` cycle).
 
 Once seeded, one lane in turn folds in a new pool word every RESEED_INTERVAL cycles, while it runs.
 When the pool is empty at that time, the reseed is skipped and counted in SKIPPED_RESEEDS. A reseed
@@ -306,8 +308,10 @@ Register port
 An access is a four-phase handshake on ``cfg_clk``. The host raises ``cfg_req`` with ``cfg_we``,
 ``cfg_addr`` and ``cfg_wdata`` held stable. The block performs the access in the core clock domain
 and raises ``cfg_ack``, with ``cfg_rdata`` valid for a read. The host then drops ``cfg_req``, and
-the block drops ``cfg_ack``. The next request may start once ``cfg_ack`` is low. An access takes
-about four ``cfg_clk`` cycles and four ``core_clk`` cycles. A write returns ``cfg_rdata`` as 0.
+the block drops ``cfg_ack``. The next request may start once ``cfg_ack`` is low. ``cfg_ack`` rises
+five ``cfg_clk`` cycles after the edge that takes ``cfg_req``, or six when a synchronizer takes an
+extra cycle. A write returns ``cfg_rdata`` as 0, and ``cfg_rdata`` keeps its value after ``cfg_ack``
+falls.
 
 .. list-table:: Registers
    :header-rows: 1
