@@ -1,0 +1,22 @@
+# synthesis
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>&1 | head -n 1)
+
+# equivalence
+EQ = eqcheck
+EQ_JOB = $(PYTHON) tools/eq_job.py --reference-command "$(SYNTH) ref" --checker "$(EQ)"
+EQ_THREADS = 4
+EQ_WALL_S = 3600
+EQ_VERSION := $(shell $(EQ) --version 2>&1 | head -n 1)
+
+# layout
+PNR = laypnr
+PNR_RUN = $(PNR) -no_init -no_splash -exit
+PNR_VERSION := $(shell $(PNR) -version 2>&1 | head -n 1)
+
+# simulation
+SIM = poppy
+SIM_RUN = $(SIM) sim
+SIM_VERSION := $(shell $(SIM) --version 2>&1 | head -n 1)
