@@ -1,0 +1,145 @@
+TOP = chirk_aes
+BUILD = build
+PYTHON ?= python3
+PDK_ROOT ?= /opt/pdk
+
+include tools/tools.mk
+
+# process kit
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_KIT = $(KIT)/sg13g2_stdcell
+SRAM_KIT = $(KIT)/sg13g2_sram
+TECH_LEF = $(CELL_KIT)/lef/sg13g2_tech.lef
+MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+MACRO_LEFS = $(foreach macro,$(MACROS),$(SRAM_KIT)/lef/$(macro).lef)
+MACRO_LIBS_SLOW = $(foreach macro,$(MACROS),$(SRAM_KIT)/lib/$(macro)_slow_1p08V_125C.lib)
+
+# restricted cell libraries
+CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+LIB_DIR = $(BUILD)/lib
+CELL_LIBS = $(foreach corner,$(CORNERS),$(LIB_DIR)/sg13g2_stdcell_$(corner).lib)
+CELL_LIB_SLOW = $(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_TYP = $(LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIB_FAST = $(LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib
+CELL_LEF = $(LIB_DIR)/sg13g2_stdcell.lef
+WITHDRAWN = $(LIB_DIR)/withdrawn.txt
+
+# design and constraints
+RTL = rtl/chirk_pkg.sv $(filter-out rtl/chirk_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC = constraints/func.sdc
+SDC_SHIFT = constraints/shift.sdc
+SIGNOFF_DIR = /opt/signoff
+CLOCKS = core_clk cfg_clk trng_clk
+
+# synthesis
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+SYNTH_JSON = $(SYNTH_DIR)/$(TOP).json
+SYNTH_STAGES = $(SYNTH_DIR)/stages
+SYNTH_COUNTS = $(SYNTH_DIR)/counts.txt
+
+# equivalence
+EQ_DIR = $(BUILD)/eq
+EQ_RESULT = $(EQ_DIR)/result.txt
+
+# audit
+AUDIT_DIR = $(BUILD)/audit
+
+-include flow/layout.mk
+
+FINAL_NETLIST ?= $(BUILD)/layout/6_final.v
+FINAL_DEF ?= $(BUILD)/layout/6_final.def
+FINAL_GDS ?= $(BUILD)/layout/6_final.gds
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.PHONY: all libs synth eq eq-selftest audit audit-selftest FORCE
+
+all: libs synth eq
+
+# A stage runs again only when the contents of its inputs or its command change. Each stage's
+# stamp holds the command and a checksum of every input, and is rewritten only when that text
+# changes, so make compares the output with a stamp whose date moves with the contents alone.
+define stamp
+$(shell mkdir -p $(@D))
+$(file >$@.new,$(strip $(2)))
+@sha256sum $(1) >> $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# restricted libraries
+LIB_SOURCES = $(foreach corner,$(CORNERS),$(CELL_KIT)/lib/sg13g2_stdcell_$(corner).lib) $(CELL_KIT)/lef/sg13g2_stdcell.lef
+LIB_COMMAND = $(PYTHON) flow/restrict_cells.py --liberty $(wordlist 1,3,$(LIB_SOURCES)) --lef $(lastword $(LIB_SOURCES)) --out $(LIB_DIR)
+
+libs: $(WITHDRAWN)
+
+$(LIB_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(LIB_SOURCES) flow/restrict_cells.py,$(LIB_COMMAND))
+
+$(WITHDRAWN) $(CELL_LIBS) $(CELL_LEF) &: $(LIB_DIR)/inputs.sha256
+	$(LIB_COMMAND)
+
+# synthesis
+SYNTH_INPUTS = $(RTL) $(SDC_FUNC) $(SIGNOFF_DIR)/sdc.tcl $(SYNTH_SCRIPT) $(CELL_LIB_SLOW) $(CELL_LEF) $(TECH_LEF) \
+               $(MACRO_LIBS_SLOW) $(MACRO_LEFS)
+SYNTH_ENV = SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC_FUNC) \
+            SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_CELL_LIB=$(CELL_LIB_SLOW) SYNTH_MACRO_LIBS="$(MACRO_LIBS_SLOW)" \
+            SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEF=$(CELL_LEF) SYNTH_MACRO_LEFS="$(MACRO_LEFS)"
+
+synth: $(SYNTH_NETLIST) $(SYNTH_COUNTS)
+
+$(SYNTH_DIR)/inputs.sha256: $(CELL_LIB_SLOW) $(CELL_LEF) FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(SYNTH_ENV) $(SYNTH_RUN))
+
+$(SYNTH_NETLIST) $(SYNTH_JSON) &: $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_STAGES)
+	$(SYNTH_ENV) $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+
+COUNTS_COMMAND = $(PYTHON) scripts/cell_counts.py --netlist $(SYNTH_JSON) --top $(TOP) \
+                 --liberty $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) --out $(SYNTH_COUNTS)
+
+$(SYNTH_DIR)/counts.sha256: $(SYNTH_JSON) FORCE
+	$(call stamp,$(SYNTH_JSON) scripts/cell_counts.py $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW),$(COUNTS_COMMAND))
+
+$(SYNTH_COUNTS): $(SYNTH_DIR)/counts.sha256
+	$(COUNTS_COMMAND)
+
+# equivalence of the synthesized netlist with the RTL
+EQ_LIBS = $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
+eq_job_command = $(EQ_JOB) --out $(1) --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) --rtl $(RTL) \
+                 --netlist $(2) --stages $(SYNTH_STAGES) $(addprefix --clock ,$(CLOCKS)) \
+                 --threads $(EQ_THREADS) --wall $(EQ_WALL_S)
+EQ_JOB_COMMAND = $(call eq_job_command,$(EQ_DIR),$(SYNTH_NETLIST))
+
+eq: $(EQ_RESULT)
+
+$(EQ_DIR)/inputs.sha256: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(RTL) $(SYNTH_NETLIST) $(EQ_LIBS) tools/eq_job.py,$(EQ_VERSION) $(SYNTH_VERSION) $(EQ_JOB_COMMAND))
+
+$(EQ_RESULT): $(EQ_DIR)/inputs.sha256
+	rm -f $@
+	$(EQ_JOB_COMMAND)
+	cp $(EQ_DIR)/verdict.txt $@
+
+# The check must see a changed netlist: one AND gate of the synthesized netlist becomes an OR
+# gate, and only a verdict of not equivalent passes.
+EQ_SELFTEST_DIR = $(EQ_DIR)/selftest
+
+eq-selftest: $(SYNTH_NETLIST)
+	mkdir -p $(EQ_SELFTEST_DIR)
+	sed '0,/sg13g2_and2_2 /s//sg13g2_or2_2 /' $(SYNTH_NETLIST) > $(EQ_SELFTEST_DIR)/changed.v
+	! cmp -s $(SYNTH_NETLIST) $(EQ_SELFTEST_DIR)/changed.v
+	$(call eq_job_command,$(EQ_SELFTEST_DIR)/run,$(EQ_SELFTEST_DIR)/changed.v); status=$$?; \
+	if [ $$status -eq 1 ]; then echo "equivalence self-test: PASS"; else echo "equivalence self-test: FAIL (exit $$status)"; exit 1; fi
+
+# cell audit of the final layout
+AUDIT_COMMAND = $(PYTHON) scripts/cell_audit.py --withdrawn $(WITHDRAWN) --lef $(CELL_LEF) $(addprefix --lef ,$(MACRO_LEFS))
+
+audit: $(WITHDRAWN) $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	mkdir -p $(AUDIT_DIR)
+	$(AUDIT_COMMAND) --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --gds $(FINAL_GDS) --report $(AUDIT_DIR)/report.txt
+
+audit-selftest: $(WITHDRAWN)
+	$(AUDIT_COMMAND) --selftest $(AUDIT_DIR)/selftest
+
+FORCE:
