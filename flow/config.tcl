@@ -1,0 +1,159 @@
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+set threads 4
+
+# inputs
+set netlist [setting LAYOUT_NETLIST $root/build/synth/chirk_aes.v]
+set sdc [setting LAYOUT_SDC $root/constraints/func.sdc]
+set lib_dir [setting LAYOUT_LIB_DIR $root/build/lib]
+set layout_dir [setting LAYOUT_DIR $root/build/layout]
+set top chirk_aes
+
+# kit views
+set kit [setting PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref
+set corner slow_1p08V_125C
+set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set site CoreSite
+set tech_lef [setting LAYOUT_TECH_LEF $kit/sg13g2_stdcell/lef/sg13g2_tech.lef]
+
+# layer RC from the kit's flow settings
+set layer_rc {
+  Metal1 8.54576E-03 1e-10
+  Metal2 2.53519E-03 1.69121E-04
+  Metal3 1.54329E-03 1.82832E-04
+  Metal4 6.31424E-04 1.66454E-04
+  Metal5 6.84051E-04 8.57431E-05
+}
+set via_resistance {Via1 2.0E-3 Via2 2.0E-3 Via3 2.0E-3 Via4 2.0E-3 TopVia1 0.4E-3}
+set signal_wire_rc {2.07259E-03 1.73072E-04}
+set clock_wire_rc {2.48603E-03 1.44812E-04}
+
+# floorplan
+set utilization 62
+set growth 1.20
+set aspect 1.5
+set aspect_min 1.45
+set aspect_max 1.55
+set die_area_max 7000000
+set core_space_x 10.08
+set core_space_y 11.34
+set die_width [setting LAYOUT_DIE_WIDTH ""]
+set die_height [setting LAYOUT_DIE_HEIGHT ""]
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# macros
+set macro_rows {
+  N1 top    R0 {0 1 2}
+  N2 top    MX {3 4 pool}
+  S2 bottom R0 {5 6 7}
+  S1 bottom MX {8 9 10}
+}
+set bank_pattern {u_keystore\.u_bank\\?\[([0-9]+)\\?\]}
+set pool_pattern {u_entropy\.}
+set channel 80.0
+set gap_min 200.0
+set macro_halo 6.0
+set gap_blockage 1
+
+# pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+set pins_west {din_valid din_ready din_data* din_beat* din_tag*}
+set pins_east {dout_valid dout_data* dout_beat* dout_fault}
+set pins_north_west_gap {key_*}
+set pins_north_east_gap {trng_*}
+set pins_south_west_gap {cfg_* alarm}
+set pins_south_east_gap {core_clk core_rst_n test_mode scan_en scan_in* scan_out*}
+set pin_corner_keepout 20.0
+
+# power grid
+set rail_width 0.44
+set strap5_width 2.2
+set strap5_pitch 30.24
+set strap5_offset 1.89
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set top_strap_offset 13.6
+set grid_layers {Metal1 Metal5 TopMetal1}
+
+# routing
+set signal_layers Metal2-TopMetal1
+set top_layer TopMetal1
+set unused_layers {TopMetal2}
+
+# scan
+set scan_twins {
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_2
+}
+set scan_masters {sg13g2_sdfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbp_1 sg13g2_sdfbbp_1}
+set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set scan_clocks {core_clk cfg_clk trng_clk}
+set chain_aim 550
+set sync_depth 3
+set chain_max 600
+set scan_buffer sg13g2_buf_2
+set scan_enable_fanout 8
+
+# placement
+set place_density 0.62
+set tie_pins {*/sg13g2_tielo/L_LO */sg13g2_tiehi/L_HI}
+set tie_separation 2.0
+set place_slack_target -0.32
+set setup_margin 0.0
+set slew_margin 10
+set cap_margin 10
+set case_ports {scan_en 0 test_mode 0}
+
+# restricted cell views from the library step, macro views from the kit
+proc find_view {pattern fallback} {
+  set found [lsort [glob -nocomplain -directory $::lib_dir $pattern]]
+  if {$found eq "" && $fallback ne ""} {
+    set found [lsort [glob -nocomplain $fallback]]
+  }
+  if {$found eq ""} {
+    error "no view matches $pattern in $::lib_dir"
+  }
+  return $found
+}
+
+proc read_lefs {} {
+  read_lef $::tech_lef
+  foreach lef [find_view *stdcell*.lef ""] {
+    if {![string match *tech* [file tail $lef]]} {
+      read_lef $lef
+    }
+  }
+  foreach master $::macro_masters {
+    read_lef [lindex [find_view $master*.lef $::kit/sg13g2_sram/lef/$master.lef] 0]
+  }
+}
+
+proc read_libraries {} {
+  foreach lib [find_view *stdcell*$::corner*.lib ""] {
+    read_liberty $lib
+  }
+  foreach master $::macro_masters {
+    read_liberty [lindex [find_view $master*$::corner*.lib $::kit/sg13g2_sram/lib/${master}_$::corner.lib] 0]
+  }
+}
+
+proc set_wire_values {} {
+  foreach {layer resistance capacitance} $::layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+  foreach {via resistance} $::via_resistance {
+    set_layer_rc -via $via -resistance $resistance
+  }
+  set_wire_rc -signal -resistance [lindex $::signal_wire_rc 0] -capacitance [lindex $::signal_wire_rc 1]
+  set_wire_rc -clock -resistance [lindex $::clock_wire_rc 0] -capacitance [lindex $::clock_wire_rc 1]
+}

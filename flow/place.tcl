@@ -1,0 +1,88 @@
+source [file join [file dirname [info script]] config.tcl]
+set_thread_count $threads
+set stage_start [clock seconds]
+file mkdir $layout_dir/reports
+
+proc step_done {name} {
+  global step_start
+  puts [format "place step %-18s %5d s" $name [expr {[clock seconds] - $step_start}]]
+  set step_start [clock seconds]
+}
+set step_start [clock seconds]
+
+read_libraries
+read_db $layout_dir/2_floorplan.odb
+set_wire_values
+set_routing_layers -signal $signal_layers
+
+# a first placement gives the flops their places for the chain order
+global_placement -density $place_density
+step_done first_placement
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+step_done scan_stitch
+
+# the constraints time each chain's ports on the clock they find, so they are read once it is stitched
+read_sdc $sdc
+
+# one tie cell for each tied pin, next to it
+foreach tie_pin $tie_pins {
+  repair_tie_fanout -separation $tie_separation $tie_pin
+}
+step_done tie_cells
+
+global_placement -timing_driven -routability_driven -density $place_density
+step_done timing_placement
+
+# the scan ports are held by case analysis in the functional mode, which would leave them unbuffered
+estimate_parasitics -placement
+foreach {port value} $case_ports {
+  unset_case_analysis [get_ports $port]
+}
+buffer_ports
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+foreach {port value} $case_ports {
+  set_case_analysis $value [get_ports $port]
+}
+step_done repair_design
+
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+step_done repair_timing
+
+detailed_placement
+step_done detailed_placement
+
+# cells that legalizing moved far from their places, off the macros and halos, get a second repair
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+detailed_placement
+check_placement -verbose
+step_done second_repair
+
+estimate_parasitics -placement
+set worst [sta::format_time [sta::worst_slack_cmd max] 3]
+set report [open $layout_dir/reports/place_timing.rpt w]
+puts $report "worst setup slack $worst ns"
+puts $report "total negative slack [sta::format_time [sta::total_negative_slack_cmd max] 3] ns"
+puts $report "placement target $place_slack_target ns [expr {$worst >= $place_slack_target ? {met} : {missed}}]"
+close $report
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -format end > $layout_dir/reports/place_paths.rpt
+report_checks -path_delay max -fields {fanout cap slew} -format full_clock_expanded >> $layout_dir/reports/place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $layout_dir/reports/place_electrical.rpt
+report_design_area
+
+# the enable tree
+set enable_net [get_nets -of_objects [get_ports scan_en]]
+puts "scan_en drives [llength [get_pins -of_objects $enable_net -filter direction==input]] pins at the port"
+
+write_db $layout_dir/3_place.odb
+write_def $layout_dir/3_place.def
+step_done write
+
+# early look at congestion, not saved
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file $layout_dir/reports/place_congestion.rpt
+step_done congestion
+puts "place stage: [expr {[clock seconds] - $stage_start}] s"
