@@ -255,7 +255,10 @@ with the normal latency, and its result is a zero block with ``dout_fault`` set.
 status bit NOKEY, and it does not raise ``alarm``.
 
 ``key_ready`` is low while ``core_rst_n`` is asserted. It falls in the cycle after a beat is taken
-and rises again once that beat is written, in three cycles when nothing delays it.
+and rises again once that beat is written. When no bound block and no scheduled read delays the
+write, it is high again in the third cycle after the beat was taken, and in the fourth for the first
+beat of a load into a valid slot, which waits one cycle more for a block that binds to the old key
+in the cycle of the beat.
 
 Output port
 -----------
@@ -281,7 +284,7 @@ the check runs on the result. A disagreement between the two copies of the contr
 
 ``alarm`` stays high until ALARM_CLEAR is written, and the clear takes effect only when no new fault
 arrives in the same cycle. FAULT_COUNT counts faulted blocks and control mismatches, saturating at
-0xFFFF.
+0xFFFF. A block with no key is not counted.
 
 Entropy
 -------
@@ -334,7 +337,7 @@ falls.
    * - 0x08
      - STATUS
      - RO, W1C
-     - 0x00000000
+     - 0x00000020
      - bit 0 SEEDED, 1 ALARM, 2 NOKEY, 3 KEYSEQ, 4 FRAMING, 5 POOL_EMPTY, 6 OVERRUN
    * - 0x0C
      - ALARM_CLEAR
