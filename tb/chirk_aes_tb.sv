@@ -1973,6 +1973,25 @@ module chirk_aes_tb;
     wait_until_idle(6 * (interval_spec + 20) + key_wait_limit, "stream with a load");
     wait_key_idle(500);
 
+    // a load of another slot during a stream, so that its writes meet scheduled reads of each bank
+    base = blocks_in;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) push_block(7, -1, 0);
+    waits = 0;
+    while (blocks_in < base + 2) begin
+      @(core_sampled);
+      if (++waits > 4 * (interval_spec + 20)) begin
+        fail("stream on slot 7 did not start");
+        break;
+      end
+    end
+    push_key_load(25, -1, 1'b1, 44, 0);
+    wait_key_idle(8 * (interval_spec + 20));
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) push_block(25, -1, 0);
+    wait_until_idle(12 * (interval_spec + 20) + 500, "stream with a load of another slot");
+    wait_key_idle(500);
+
     // a stray beat to a valid slot changes nothing
     push_key_beat(7, 3, 2, 0);
     wait_key_idle(100);
