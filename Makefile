@@ -143,3 +143,27 @@ audit-selftest: $(WITHDRAWN)
 	$(AUDIT_COMMAND) --selftest $(AUDIT_DIR)/selftest
 
 FORCE:
+
+# the project's tests, run by CI
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+SIGNOFF_JOBS = 8
+CI_DIR = $(BUILD)/ci
+
+.PHONY: test model-test signoff-function signoff-early audit-place
+
+test: model-test signoff-function synth eq eq-selftest audit-selftest place check-floorplan \
+      check-floorplan-selftest utilization audit-place signoff-early
+	@echo "test: every check passed"
+
+model-test:
+	$(MAKE) -C model all
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
+
+signoff-early: $(LAYOUT_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early
+
+audit-place: $(WITHDRAWN) $(SYNTH_NETLIST) $(LAYOUT_DIR)/3_place.def
+	mkdir -p $(AUDIT_DIR)
+	$(AUDIT_COMMAND) --netlist $(SYNTH_NETLIST) --def $(LAYOUT_DIR)/3_place.def --report $(AUDIT_DIR)/place.txt

@@ -22,10 +22,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by the layout flow after global placement"
+reason = "scan chains are stitched by the layout flow after global placement; test_mode only opens the clock gates and bypasses the reset synchronizers for scan, and is 0 in functional operation"
 
 [power]
 workload = "test=workload"

@@ -1,0 +1,110 @@
+Design review
+=============
+
+The architecture was reviewed before design work began, in two rounds, by readers who had only the
+requirements and the plan and who were asked to break it with worked cases. Each finding below holds
+for the plan as reviewed. The table gives the fix that the specification now carries and the test or
+run that covers it. A row whose cover is marked *planned* has no test in the repository yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Products 1 and 2 of the inversion chain multiply two sharings of one value, so a cross term
+       such as a0^2*a1 depends on both shares of x and leaks at first order.
+     - serious
+     - The second operand is a second sharing, refreshed with its own random byte and held in the
+       register XR.
+     - ``model/probing.py`` (settled and glitch-extended probes), which also fails on the sequence
+       without the refresh.
+   * - DR-2
+     - One clock gate or enable shared by all four shares leaves a valid codeword of a wrong result
+       after a single fault, which the checker passes.
+     - serious
+     - Every control that steers shares exists once for each set, with its own clock gate, and the
+       copies are compared every cycle.
+     - Bench run ``fault`` (codeword faults at the ports). *Planned*: the fault-injection campaign
+       over every control register.
+   * - DR-3
+     - After reset the keystream generators start from a known state, so the first block's masks
+       are known.
+     - serious
+     - ``din_ready`` stays low until every generator has folded nine pool words and run 32 cycles.
+     - Bench run ``seeding``.
+   * - DR-4
+     - A key load can mix old and new round keys in a block, and ``key_ready`` cannot depend on
+       ``key_slot`` within the port budgets.
+     - serious
+     - Valid and loading bits per slot, bound blocks finish with the old key, the load waits for
+       them, ``key_ready`` and ``din_ready`` are flip-flop outputs.
+     - Bench runs ``keyload`` and ``nokey``. Port timing of ``din_ready`` and ``key_ready`` in the
+       placement run.
+   * - DR-5
+     - A reset of one domain alone leaves a crossing half-reset, so a toggle or FIFO pointer shows a
+       transfer that never happened.
+     - serious
+     - Both halves of each crossing take both resets, and the other domain's reset acts as a
+       synchronized clear. Minimum reset lengths are specified.
+     - Bench run ``resets``.
+   * - DR-6
+     - After ``core_rst_n`` in mid-block the bridge's next beats are framed as a new block made of
+       two blocks.
+     - medium
+     - ``din_beat`` and ``dout_beat`` ports, and the input port drops beats until a beat 0.
+     - Bench run ``resets`` (reset in each beat of an input and an output block).
+   * - DR-7
+     - With both slots busy, round key 10 of one block and round key 0 of the next are needed in
+       the same cycle, so a slot takes 201 cycles a block.
+     - serious
+     - Round key 0 is added in the input buffer, beat by beat.
+     - Bench run ``workload``, figure ``block_interval_cycles`` at most 100.
+   * - DR-8
+     - Sizing the core before the scan swap and the clock tree puts utilization near 70%.
+     - serious
+     - The core is sized from each flop at its scan twin's placed area, plus 20%.
+     - ``scripts/utilization.py`` on the placed design, in CI.
+   * - DR-9
+     - The kit's SRAM fast views are at -55 C, the cells' at -40 C.
+     - note
+     - Fast-corner figures on SRAM paths are marked as pairing the two.
+     - No test.
+   * - R2-1
+     - Synthesis may regroup the homogenization or the checker so that an intermediate is the
+       unmasked value, and glitches can do the same between registers.
+     - serious
+     - Every grouping of the multiply, the homogenization and the check is held by registers
+       (t and d in the lane, both sides of the check apart), and no stage's logic combines more
+       than its table allows.
+     - ``model/probing.py`` glitch-extended probes over each stage's registered inputs.
+       *Planned*: a probe on the final netlist.
+   * - R2-2
+     - Synthesis may merge the two copies of the control, which are equal without a fault, and
+       remove the detection.
+     - serious
+     - Registers are kept by the synthesis script.
+     - *Planned*: a netlist check that both copies exist, and the fault campaign on the netlist.
+   * - R2-3
+     - A block that arrives while its slot is loading receives the old round key 0 and then the
+       new rounds 1 to 10.
+     - serious
+     - Round key 0 is read only once the slot is valid, and the block waits with no key added.
+     - Bench run ``keyload``.
+   * - R2-4
+     - An interrupted key load blocks the data and key ports until core reset.
+     - serious
+     - A load waits only for blocks bound to the old key, a restart keeps the slot loading, and
+       KEY_CANCEL ends a load.
+     - Bench run ``keyload`` (restart and cancel).
+   * - R2-5
+     - A reset of one domain asynchronously clears flops that feed logic running in the other
+       domain, so a multi-bit value can be sampled half-updated.
+     - serious
+     - The other domain's reset is synchronized at assertion and release and applied as a
+       synchronous clear.
+     - Bench run ``resets``, and the crossing check of the sign-off run.
