@@ -151,9 +151,12 @@ CI_DIR = $(BUILD)/ci
 
 .PHONY: test model-test signoff-function signoff-early audit-place
 
-test: model-test signoff-function synth eq eq-selftest audit-selftest place check-floorplan \
-      check-floorplan-selftest utilization audit-place signoff-early
-	@echo "test: every check passed"
+TESTS = model-test sim-rtl signoff-function synth eq eq-selftest audit-selftest place check-floorplan \
+        check-floorplan-selftest utilization audit-place signoff-early
+
+# make stops at the first failure, so reaching the end means every step passed
+test: $(TESTS)
+	@echo "test: $(words $(TESTS)) passed, 0 failed"
 
 model-test:
 	$(MAKE) -C model all
@@ -167,3 +170,23 @@ signoff-early: $(LAYOUT_DIR)/3_place.def
 audit-place: $(WITHDRAWN) $(SYNTH_NETLIST) $(LAYOUT_DIR)/3_place.def
 	mkdir -p $(AUDIT_DIR)
 	$(AUDIT_COMMAND) --netlist $(SYNTH_NETLIST) --def $(LAYOUT_DIR)/3_place.def --report $(AUDIT_DIR)/place.txt
+
+# the bench's runs in the four-state simulator, on the RTL with the kit's SRAM models
+SIM_DIR = $(BUILD)/sim
+SIM_MODELS = tb/models/sg13g2_slgcp_1.v $(SRAM_KIT)/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+             $(SRAM_KIT)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(SRAM_KIT)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('design.json'))['bench']['plusargs']))")
+CORE_PERIOD_NS = 6.45
+
+.PHONY: sim-rtl
+
+sim-rtl:
+	mkdir -p $(SIM_DIR)
+	printf '%s\n' $(RTL) $(SIM_MODELS) tb/chirk_aes_tb.sv > $(SIM_DIR)/files.f
+	@for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr ',' ' '); log=$(SIM_DIR)/$$(echo $$run | tr '+=,' '__-').log; \
+	  $(SIM_RUN) -f $(SIM_DIR)/files.f +define+FUNCTIONAL --top chirk_aes_tb --seed 1 $$args +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; last=$$(grep -E "BENCH (PASS|FAIL)" $$log | tail -n 1); \
+	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then echo "simulator $$args: FAIL (exit $$status), see $$log"; exit 1; fi; \
+	  echo "simulator $$args: $$last"; \
+	done

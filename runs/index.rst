@@ -1,0 +1,51 @@
+Runs
+====
+
+Every run below was made from a clean clone of the commit named, with the make targets of the
+Makefile. Timing is at slow_1p08V_125C with 5% derates and 200 ps of setup uncertainty. Placement
+timing uses ideal clocks, so hold is not judged before the clock tree. Area is the standard-cell
+area of the stage, without the 1.074 mm2 of SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (mm2)
+     - record
+   * - 1
+     - c6d9b4f
+     - synthesis
+     - +0.086 (estimate)
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 1.502
+     - :doc:`r01_trial_synthesis`
+   * - 2
+     - c6d9b4f
+     - placement
+     - +0.066
+     - 0
+     - not judged
+     - 0 (global route estimate)
+     - not run
+     - 1.851
+     - :doc:`r02_first_placement`
+   * - 3
+     - c6d9b4f
+     - bench and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r03_bench_and_mutants`
