@@ -151,8 +151,8 @@ CI_DIR = $(BUILD)/ci
 
 .PHONY: test model-test signoff-function signoff-early audit-place
 
-TESTS = model-test sim-rtl signoff-function synth eq eq-selftest audit-selftest place check-floorplan \
-        check-floorplan-selftest utilization audit-place signoff-early
+TESTS = model-test sim-rtl signoff-function synth eq eq-selftest audit-selftest check-copies check-copies-selftest \
+        place eq-place check-floorplan check-floorplan-selftest utilization audit-place signoff-early
 
 # make stops at the first failure, so reaching the end means every step passed
 test: $(TESTS)
@@ -190,3 +190,21 @@ sim-rtl:
 	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then echo "simulator $$args: FAIL (exit $$status), see $$log"; exit 1; fi; \
 	  echo "simulator $$args: $$last"; \
 	done
+
+# both share sets' control copies in the synthesized netlist (the placed one is checked by eq-place)
+.PHONY: check-copies check-copies-selftest eq-place
+
+check-copies: $(SYNTH_NETLIST)
+	$(PYTHON) scripts/check_copies.py $(SYNTH_NETLIST)
+	$(PYTHON) scripts/check_copies.py $(LAYOUT_DIR)/3_place.v
+
+check-copies-selftest: $(SYNTH_NETLIST)
+	$(PYTHON) scripts/check_copies.py $(SYNTH_NETLIST) --selftest $(BUILD)/copies
+
+# equivalence of the placed netlist, scan stitched, with the RTL
+EQ_PLACE_DIR = $(BUILD)/eq_place
+EQ_PLACE_COMMAND = $(call eq_job_command,$(EQ_PLACE_DIR),$(LAYOUT_DIR)/3_place.v) --scan-enable scan_en --scan-output scan_out
+
+eq-place: $(LAYOUT_DIR)/3_place.v
+	rm -f $(EQ_PLACE_DIR)/verdict.txt
+	$(EQ_PLACE_COMMAND)

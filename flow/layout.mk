@@ -45,7 +45,7 @@ $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_place.sum
 	@grep -E "place step|place stage" $(LAYOUT_DIR)/logs/3_place.log
 	@cat $(LAYOUT_DIR)/reports/place_timing.rpt
 
-$(LAYOUT_DIR)/3_place.def: $(LAYOUT_DIR)/3_place.odb
+$(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v: $(LAYOUT_DIR)/3_place.odb
 
 # the router draws no pictures, so the viewer reads the DEF
 $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/3_place.def flow/write_picture.tcl

@@ -79,6 +79,7 @@ puts "scan_en drives [llength [get_pins -of_objects $enable_net -filter directio
 
 write_db $layout_dir/3_place.odb
 write_def $layout_dir/3_place.def
+write_verilog $layout_dir/3_place.v
 step_done write
 
 # early look at congestion, not saved
