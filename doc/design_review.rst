@@ -88,7 +88,8 @@ run that covers it. A row whose cover is marked *planned* has no test in the rep
        remove the detection.
      - serious
      - Registers are kept by the synthesis script.
-     - *Planned*: a netlist check that both copies exist, and the fault campaign on the netlist.
+     - ``scripts/check_copies.py`` on the synthesized and placed netlists (``make check-copies``),
+       with a self-test that merges one copy away. *Planned*: the fault campaign on the netlist.
    * - R2-3
      - A block that arrives while its slot is loading receives the old round key 0 and then the
        new rounds 1 to 10.

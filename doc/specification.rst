@@ -177,6 +177,77 @@ round from 0. Chain j issues product k at phase 2j + 2*CPL*k, so the last produc
      - the state takes ShiftRows, MixColumns (not in round 10) and the round key, and the lanes load
        X and XR from that value
 
+At eight lanes (CPL = 2) a slot's round runs as below. At four lanes (CPL = 4) chains 0 to 3 issue
+at phases 0, 2, 4 and 6 and again every eight cycles, the last product issues at phase 30 and
+returns at 34, and phases 34 and 35 hold the linear layer.
+
+.. list-table:: Round of one slot at eight lanes
+   :header-rows: 1
+
+   * - phase
+     - 0
+     - 2
+     - 4
+     - 6
+     - 8
+     - 10
+     - 12
+     - 14
+     - 16
+     - 18
+     - 19
+   * - issue
+     - c0 P1
+     - c1 P1
+     - c0 P2
+     - c1 P2
+     - c0 P3
+     - c1 P3
+     - c0 P4
+     - c1 P4
+     -
+     -
+     -
+   * - returns
+     -
+     -
+     - c0 x^3
+     - c1 x^3
+     - c0 x^15
+     - c1 x^15
+     - c0 x^252
+     - c1 x^252
+     - c0 x^254
+     - c1 x^254
+     -
+   * - key read
+     - w0
+     - w1
+     - w2
+     - w3
+     - w4
+     - w5
+     - w6
+     - w7
+     -
+     -
+     -
+   * - state
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - affine
+     - linear, key
+
+Each product returns four cycles after its issue, in time for the chain's next product, and the
+other slot uses the odd phases of this slot's round.
+
 A block's last input beat is taken in cycle T. Its slot is loaded from the input buffer at the end of
 T+1, round 1 starts at T+2, and round r ends at phase R-1 in cycle T+1+r*R. In round 10 the output
 buffer takes the result at that same edge, with both sides of the consistency test. The check and the
@@ -235,3 +306,61 @@ The output buffer holds the result block with both sides of the consistency test
 the next cycle every byte is compared, and a mismatch anywhere zeroes the block, sets ``dout_fault``
 and sets ``alarm``. The sequencer's counters are kept twice, one copy for each set, and compared
 every cycle, and the lanes compare their tags. A mismatch raises ``alarm`` in the same way.
+
+Clocking
+--------
+
+``core_clk`` clocks the whole datapath through integrated clock gates (``sg13g2_slgcp_1`` behind the
+wrapper ``chirk_clock_gate``). Each lane has one gate for each share set, the state has one for each
+slot and set, the key registers one for each word, and the output buffer one for each set. A gate is
+enabled only in the cycles in which its registers are written, and ``test_mode`` opens every gate.
+
+``cfg_clk`` clocks only the request half of the register port, and ``trng_clk`` only the write half
+of the entropy FIFO. The crossings between the three domains are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - scheme
+   * - register request toggle
+     - cfg_clk
+     - core_clk
+     - three-stage synchronizer
+   * - request address, data and direction
+     - cfg_clk
+     - core_clk
+     - held, qualified by the request toggle
+   * - register acknowledge toggle
+     - core_clk
+     - cfg_clk
+     - three-stage synchronizer
+   * - read data
+     - core_clk
+     - cfg_clk
+     - held, qualified by the acknowledge toggle
+   * - FIFO write pointer (Gray)
+     - trng_clk
+     - core_clk
+     - three-stage synchronizer
+   * - FIFO words
+     - trng_clk
+     - core_clk
+     - held, qualified by the write pointer
+   * - FIFO read pointer (Gray)
+     - core_clk
+     - trng_clk
+     - three-stage synchronizer
+   * - overrun toggle, clearing flag
+     - trng_clk
+     - core_clk
+     - synchronizer
+   * - each domain's released reset
+     - its domain
+     - the other half of each crossing
+     - two-stage synchronizer, applied as a synchronous clear
+
+The toggles and pointers cross in three stages and the reset views in two, so that a change caused by
+a reset never arrives before the reset itself, whatever the synchronizers' latency.
