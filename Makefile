@@ -208,3 +208,25 @@ EQ_PLACE_COMMAND = $(call eq_job_command,$(EQ_PLACE_DIR),$(LAYOUT_DIR)/3_place.v
 eq-place: $(LAYOUT_DIR)/3_place.v
 	rm -f $(EQ_PLACE_DIR)/verdict.txt
 	$(EQ_PLACE_COMMAND)
+
+# the whole sign-off: every result rebuilt from the checkout, the sign-off command, then the project's
+# own checks on the final layout
+SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)
+EQ_FINAL_DIR = $(BUILD)/eq_final
+
+.PHONY: signoff signoff-run final-checks eq-final
+
+signoff: signoff-run final-checks
+	@echo "signoff: the sign-off command and the project's checks finished; see $(SIGNOFF_OUT)/report.json"
+
+signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) -j 12 --out $(SIGNOFF_OUT)
+
+final-checks: $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_GDS) audit eq-final clock-report
+	$(PYTHON) scripts/check_copies.py $(FINAL_NETLIST)
+	$(PYTHON) scripts/check_floorplan.py $(FINAL_DEF)
+	$(PYTHON) scripts/utilization.py $(FINAL_DEF)
+
+eq-final: $(FINAL_NETLIST)
+	rm -f $(EQ_FINAL_DIR)/verdict.txt
+	$(call eq_job_command,$(EQ_FINAL_DIR),$(FINAL_NETLIST)) --scan-enable scan_en --scan-output scan_out
