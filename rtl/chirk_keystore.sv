@@ -106,9 +106,10 @@ module chirk_keystore (
   logic beat_legal;
   logic cancel_hit;
   logic bound_hit;
-  logic read_conflict;
+  logic write_allowed;
   logic beat_drop;
   logic write_go;
+  logic [BANKS-1:0] write_bank;
   logic write_done;
   logic load_finish;
   logic write_full_next;
@@ -116,7 +117,6 @@ module chirk_keystore (
   assign load_start = (write_round == 4'd0) & (write_beat == 2'd0);
   assign beat_legal = (write_round < 4'(BANKS)) & (load_start | slot_loading[write_slot]);
   assign cancel_hit = cancel_valid & (cancel_slot == write_slot);
-  assign read_conflict = |((read_a_hit | read_b_hit) & round_select);
 
   always_comb begin
     bound_hit = 1'b0;
@@ -128,7 +128,11 @@ module chirk_keystore (
   // A valid slot can still bind a block in this cycle, so a load beat waits until the slot
   // is no longer valid and any block that bound to it is seen on bound_valid.
   assign beat_drop = write_full & (~beat_legal | cancel_hit);
-  assign write_go = write_full & ~beat_drop & ~slot_valid[write_slot] & ~bound_hit & ~read_conflict;
+  assign write_allowed = write_full & ~beat_drop & ~slot_valid[write_slot] & ~bound_hit;
+
+  // reads win, and each bank decides against its own reads to keep the broadcast short
+  assign write_bank = {BANKS{write_allowed}} & round_select & ~(read_a_hit | read_b_hit);
+  assign write_go = |write_bank;
   assign write_done = write_go & write_upper;
   assign load_finish = write_done & (write_round == 4'd10) & (write_beat == 2'd3);
   assign write_full_next = key_take | (write_full & ~beat_drop & ~write_done);
@@ -161,12 +165,10 @@ module chirk_keystore (
   end
 
   // banks
-  logic [BANKS-1:0]       write_bank;
   logic [7:0]             write_addr;
   logic [63:0]            write_word;
   logic [BANKS-1:0][63:0] bank_data;
 
-  assign write_bank = {BANKS{write_go}} & round_select;
   assign write_addr = {write_slot, write_beat, write_upper};
   assign write_word = write_upper ? write_key[127:64] : write_key[63:0];
 
@@ -184,7 +186,6 @@ module chirk_keystore (
     logic        data_clk;
     logic        word_clk;
 
-    // reads win over the write register
     assign request = read_a_hit[b] | read_b_hit[b] | write_bank[b];
 
     always_comb begin
