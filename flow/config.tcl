@@ -157,3 +157,118 @@ proc set_wire_values {} {
   set_wire_rc -signal -resistance [lindex $::signal_wire_rc 0] -capacitance [lindex $::signal_wire_rc 1]
   set_wire_rc -clock -resistance [lindex $::clock_wire_rc 0] -capacitance [lindex $::clock_wire_rc 1]
 }
+
+# clock tree, routing and finish
+set back_end_threads 8
+set shift_sdc [setting LAYOUT_SHIFT_SDC $root/constraints/shift.sdc]
+set fast_corner fast_1p32V_m40C
+set macro_fast_corner fast_1p32V_m55C
+set scenes {
+  func_slow  func  slow
+  func_fast  func  fast
+  shift_slow shift slow
+  shift_fast shift fast
+}
+
+# clock tree
+set cts_cluster_size 8
+set cts_tool_options {}
+if {[file exists $root/tools/layout_options.tcl]} {
+  source $root/tools/layout_options.tcl
+}
+set macro_clock_pin A_CLK
+set macro_clock_slew 0.15
+set lone_clock_buffer sg13g2_buf_8
+set hold_margin 0.1
+set routed_hold_floor 0.08
+
+# global and detailed routing
+set congestion_iterations 100
+set route_slack_limit -0.1
+set diode_cell sg13g2_antennanp
+set diode_pin A
+set antenna_margin 30
+set route_end_iteration 64
+set rcx_rules [file dirname $kit]/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Global-route adjustments are tried in order until one leaves no gcell edge over capacity.
+# Those of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above left the mouths of the macro channels
+# short by up to 86 tracks on this floorplan.
+set layer_adjustment_sets {
+  {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.0 TopMetal1 0.0}
+  {Metal2 0.45 Metal3 0.4 Metal4 0.1 Metal5 0.0 TopMetal1 0.0}
+  {Metal2 0.2 Metal3 0.2 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
+}
+
+# fill and final views
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# slow and fast views of the cells and macros, one list each
+proc corner_libraries {speed} {
+  if {$speed eq "slow"} {
+    set cell_corner $::corner
+    set macro_corner $::corner
+  } else {
+    set cell_corner $::fast_corner
+    set macro_corner $::macro_fast_corner
+  }
+  set libraries [find_view *stdcell*$cell_corner*.lib ""]
+  foreach master $::macro_masters {
+    lappend libraries [lindex [find_view $master*$macro_corner*.lib $::kit/sg13g2_sram/lib/${master}_$macro_corner.lib] 0]
+  }
+  return $libraries
+}
+
+proc read_corner_libraries {} {
+  foreach speed {slow fast} {
+    foreach lib [corner_libraries $speed] {
+      read_liberty $lib
+    }
+  }
+}
+
+# one scene for each mode and corner, the modes' constraints read before
+proc define_scenes {names} {
+  foreach {name mode speed} $::scenes {
+    if {[lsearch -exact $names $name] >= 0} {
+      define_scene $name -mode $mode -liberty [corner_libraries $speed]
+    }
+  }
+}
+
+proc read_modes {} {
+  read_sdc -mode func $::sdc
+  read_sdc -mode shift $::shift_sdc
+}
+
+proc scene_names {} {
+  set names {}
+  foreach {name mode speed} $::scenes {
+    lappend names $name
+  }
+  return $names
+}
+
+# entries of a router report, gcell edges over capacity or rule violations
+proc report_entries {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set count [regexp -all {violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# worst setup and hold of each scene, to the log and a report
+proc report_scenes {label file} {
+  set report [open $file a]
+  foreach {name mode speed} $::scenes {
+    set line [format "%-12s %-10s setup %7.3f ns  tns %9.3f ns  hold %7.3f ns  tns %9.3f ns" $label $name \
+      [worst_slack -max -scene $name] [total_negative_slack -max -scene $name] \
+      [worst_slack -min -scene $name] [total_negative_slack -min -scene $name]]
+    puts $line
+    puts $report $line
+  }
+  close $report
+}
