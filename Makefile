@@ -149,10 +149,11 @@ SIGNOFF_CONFIG = signoff/$(TOP).toml
 SIGNOFF_JOBS = 8
 CI_DIR = $(BUILD)/ci
 
-.PHONY: test model-test signoff-function signoff-early audit-place
+.PHONY: test model-test signoff-function signoff-early signoff-routed audit-place
 
 TESTS = model-test sim-rtl signoff-function synth eq eq-selftest audit-selftest check-copies check-copies-selftest \
-        place eq-place check-floorplan check-floorplan-selftest utilization audit-place signoff-early
+        place eq-place check-floorplan check-floorplan-selftest utilization audit-place signoff-early \
+        final-checks signoff-routed
 
 # make stops at the first failure, so reaching the end means every step passed
 test: $(TESTS)
@@ -166,6 +167,10 @@ signoff-function:
 
 signoff-early: $(LAYOUT_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early
+
+# the routed layout: placement, macros, grid, routing, antennas and slack by the sign-off command
+signoff-routed: $(FINAL_DEF)
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack -j $(SIGNOFF_JOBS) --out $(CI_DIR)/routed
 
 audit-place: $(WITHDRAWN) $(SYNTH_NETLIST) $(LAYOUT_DIR)/3_place.def
 	mkdir -p $(AUDIT_DIR)
@@ -194,7 +199,7 @@ sim-rtl:
 # both share sets' control copies in the synthesized netlist (the placed one is checked by eq-place)
 .PHONY: check-copies check-copies-selftest eq-place
 
-check-copies: $(SYNTH_NETLIST)
+check-copies: $(SYNTH_NETLIST) $(LAYOUT_DIR)/3_place.v
 	$(PYTHON) scripts/check_copies.py $(SYNTH_NETLIST)
 	$(PYTHON) scripts/check_copies.py $(LAYOUT_DIR)/3_place.v
 
