@@ -57,7 +57,7 @@ set macro_rows {
 }
 set bank_pattern {u_keystore\.u_bank\\?\[([0-9]+)\\?\]}
 set pool_pattern {u_entropy\.}
-set channel 80.0
+set channel 96.0
 set gap_min 200.0
 set macro_halo 6.0
 set gap_blockage 1
