@@ -46,6 +46,7 @@ EQ_RESULT = $(EQ_DIR)/result.txt
 AUDIT_DIR = $(BUILD)/audit
 
 -include flow/layout.mk
+include tests/fault/fault.mk
 
 FINAL_NETLIST ?= $(BUILD)/layout/6_final.v
 FINAL_DEF ?= $(BUILD)/layout/6_final.def
@@ -221,7 +222,7 @@ EQ_FINAL_DIR = $(BUILD)/eq_final
 
 .PHONY: signoff signoff-run final-checks eq-final
 
-signoff: signoff-run final-checks
+signoff: signoff-run final-checks fault-campaign
 	@echo "signoff: the sign-off command and the project's checks finished; see $(SIGNOFF_OUT)/report.json"
 
 signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
