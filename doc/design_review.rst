@@ -29,8 +29,11 @@ run that covers it. A row whose cover is marked *planned* has no test in the rep
      - serious
      - Every control that steers shares exists once for each set, with its own clock gate, and the
        copies are compared every cycle.
-     - Bench run ``fault`` (codeword faults at the ports). *Planned*: the fault-injection campaign
-       over every control register.
+     - Bench run ``fault`` (codeword faults at the ports), and the fault-injection campaign over
+       every control register (``make fault-campaign``, run 4). The campaign fails today: 36 of
+       6741 runs give a wrong output without ``dout_fault``, because the output stage, the check's
+       valid bit and the key store's slot valid bits exist once, and one sequencer copy can capture
+       a second time alone. These are open and listed in ``signoff/pending``.
    * - DR-3
      - After reset the keystream generators start from a known state, so the first block's masks
        are known.
@@ -44,7 +47,7 @@ run that covers it. A row whose cover is marked *planned* has no test in the rep
      - Valid and loading bits per slot, bound blocks finish with the old key, the load waits for
        them, ``key_ready`` and ``din_ready`` are flip-flop outputs.
      - Bench runs ``keyload`` and ``nokey``. Port timing of ``din_ready`` and ``key_ready`` in the
-       placement run.
+       placement run and in the sign-off run on the routed design (run 6), where no port path fails.
    * - DR-5
      - A reset of one domain alone leaves a crossing half-reset, so a toggle or FIFO pointer shows a
        transfer that never happened.
@@ -68,7 +71,8 @@ run that covers it. A row whose cover is marked *planned* has no test in the rep
      - Sizing the core before the scan swap and the clock tree puts utilization near 70%.
      - serious
      - The core is sized from each flop at its scan twin's placed area, plus 20%.
-     - ``scripts/utilization.py`` on the placed design, in CI.
+     - ``scripts/utilization.py`` on the placed and routed designs, in CI: 57.8% placed (run 2),
+       59.9% routed (run 6).
    * - DR-9
      - The kit's SRAM fast views are at -55 C, the cells' at -40 C.
      - note

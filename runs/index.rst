@@ -2,9 +2,10 @@ Runs
 ====
 
 Every run below was made from a clean clone of the commit named, with the make targets of the
-Makefile. Timing is at slow_1p08V_125C with 5% derates and 200 ps of setup uncertainty. Placement
-timing uses ideal clocks, so hold is not judged before the clock tree. Area is the standard-cell
-area of the stage, without the 1.074 mm2 of SRAM.
+Makefile. Timing is at slow_1p08V_125C with 5% derates and 200 ps of setup uncertainty, and hold is
+the worst at the fast corner. Placement timing uses ideal clocks, so hold is not judged before the
+clock tree. Figures of the whole sign-off are the sign-off command's, on extracted parasitics; the
+others are the flow's. Area is the standard-cell area of the stage, without the 1.074 mm2 of SRAM.
 
 .. list-table::
    :header-rows: 1
@@ -49,3 +50,43 @@ area of the stage, without the 1.074 mm2 of SRAM.
      -
      -
      - :doc:`r03_bench_and_mutants`
+   * - 4
+     - 4af5d7e
+     - fault campaign on the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r04_fault_campaign`
+   * - 5
+     - 4af5d7e
+     - global route (stopped)
+     - +0.075 (placement)
+     - 0
+     - not judged
+     - 1 gcell edge
+     - not run
+     -
+     - :doc:`r05_first_route`
+   * - 6
+     - 3b78251
+     - whole sign-off
+     - -0.065
+     - -0.086
+     - +0.125
+     - 0
+     - 0
+     - 1.960
+     - :doc:`r06_first_signoff`
+   * - 7
+     - d0f08ec
+     - routing (two attempts)
+     - +0.014 (flow)
+     - 0
+     -
+     - 15 gcell edges, then stopped
+     -
+     -
+     - :doc:`r07_setup_attempts`
