@@ -90,3 +90,15 @@ others are the flow's. Area is the standard-cell area of the stage, without the 
      -
      -
      - :doc:`r07_setup_attempts`
+   * - 8
+     - d0f08ec
+     - whole sign-off, figures recorded
+     - -0.065
+     - -0.086
+     - +0.125
+     - 0
+     - 0
+     - 1.960
+     - :doc:`r08_signoff_record`
+
+``runs/signoff.csv`` is written by the sign-off command's ``--record`` option (run 8).
