@@ -198,7 +198,7 @@ sim-rtl:
 	  echo "simulator $$args: $$last"; \
 	done
 
-# both share sets' control copies in the synthesized netlist (the placed one is checked by eq-place)
+# both share sets' control copies in the synthesized and placed netlists
 .PHONY: check-copies check-copies-selftest eq-place
 
 check-copies: $(SYNTH_NETLIST) $(LAYOUT_DIR)/3_place.v
@@ -208,13 +208,12 @@ check-copies: $(SYNTH_NETLIST) $(LAYOUT_DIR)/3_place.v
 check-copies-selftest: $(SYNTH_NETLIST)
 	$(PYTHON) scripts/check_copies.py $(SYNTH_NETLIST) --selftest $(BUILD)/copies
 
-# equivalence of the placed netlist, scan stitched, with the RTL
+# equivalence of a netlist with stitched scan chains, held in functional mode, with the RTL
+eq_scan_command = rm -f $(1)/verdict.txt; $(call eq_job_command,$(1),$(2)) --scan-enable scan_en --scan-output scan_out
 EQ_PLACE_DIR = $(BUILD)/eq_place
-EQ_PLACE_COMMAND = $(call eq_job_command,$(EQ_PLACE_DIR),$(LAYOUT_DIR)/3_place.v) --scan-enable scan_en --scan-output scan_out
 
 eq-place: $(LAYOUT_DIR)/3_place.v
-	rm -f $(EQ_PLACE_DIR)/verdict.txt
-	$(EQ_PLACE_COMMAND)
+	$(call eq_scan_command,$(EQ_PLACE_DIR),$(LAYOUT_DIR)/3_place.v)
 
 # the whole sign-off: every result rebuilt from the checkout, the sign-off command, then the project's
 # own checks on the final layout
@@ -235,5 +234,4 @@ final-checks: $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_GDS) audit eq-final clock-re
 	$(PYTHON) scripts/utilization.py $(FINAL_DEF)
 
 eq-final: $(FINAL_NETLIST)
-	rm -f $(EQ_FINAL_DIR)/verdict.txt
-	$(call eq_job_command,$(EQ_FINAL_DIR),$(FINAL_NETLIST)) --scan-enable scan_en --scan-output scan_out
+	$(call eq_scan_command,$(EQ_FINAL_DIR),$(FINAL_NETLIST))
