@@ -20,3 +20,7 @@ PNR_VERSION := $(shell $(PNR) -version 2>&1 | head -n 1)
 SIM = poppy
 SIM_RUN = $(SIM) sim
 SIM_VERSION := $(shell $(SIM) --version 2>&1 | head -n 1)
+
+# gate-level simulation, $(1) file list and $(2) top: timing off, every register starts from X
+NETLIST_SIM_THREADS = 2
+netlist_sim = $(SIM_RUN) -nospecify --threads $(NETLIST_SIM_THREADS) --build-threads $(NETLIST_SIM_THREADS) --seed 1 -f $(1) --top $(2)
