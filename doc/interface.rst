@@ -265,7 +265,12 @@ Output port
 
 The result of a block is sent as four beats in consecutive cycles, beats 0 to 3, with
 ``dout_valid`` high and ``dout_beat`` giving the share. ``dout_fault`` has the same value on all
-four beats. The port has no back pressure.
+four beats of a block. The port has no back pressure.
+
+The receiver takes a block only when its four beats arrive in order in consecutive cycles with
+``dout_fault`` low on every beat, and discards it otherwise. An upset inside the output stage while a
+block leaves can raise ``dout_fault`` from a later beat of that block on, or send beats outside a
+block with ``dout_fault`` high, and never shows a wrong beat with ``dout_fault`` low.
 
 With a slot free and the generators seeded, beat 0 of the result comes exactly 203 cycles after
 the cycle in which the last input beat was taken, at eight lanes (363 cycles at four lanes). The

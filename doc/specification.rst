@@ -278,9 +278,12 @@ The key port's write register takes a beat whenever it is empty and writes its t
 which the scheduled reads do not use that bank. Round key 0 is read from bank 0 by the input buffer,
 which is the only reader of bank 0.
 
-Each slot has a valid bit and a loading bit, and each block in flight (in the input buffer or in a
-slot) carries an admitted bit. A load beat of slot k is held in the write register while an admitted
-block with tag k is in flight.
+Each slot has a valid bit and a loading bit, held twice, one copy for each set's lookup in the input
+buffer, and compared every cycle. Each block in flight (in the input buffer or in a slot) carries an
+admitted bit. A load beat of slot k is held in the write register while an admitted block with tag k
+is in flight. A load goes on while either copy says loading, and its writes stop only when both copies
+say valid, so that an upset of one copy can neither admit a block to a half-written key nor cut a load
+short. The two copies are equal again once the load ends.
 
 Entropy
 -------
@@ -306,6 +309,18 @@ The output buffer holds the result block with both sides of the consistency test
 the next cycle every byte is compared, and a mismatch anywhere zeroes the block, sets ``dout_fault``
 and sets ``alarm``. The sequencer's counters are kept twice, one copy for each set, and compared
 every cycle, and the lanes compare their tags. A mismatch raises ``alarm`` in the same way.
+
+Set A's half of the buffer and the side a0 ^ b0 are clocked by copy A's capture and load only when
+copy B captures in the same cycle, and set B's half and the other side the other way round. A
+capture by one copy alone therefore changes nothing, and a capture missed by one copy leaves both the
+half and its side from the previous block, which the comparison finds. The output beats are counted
+twice, by a sequencer under each copy of the capture, with its own valid, no-key and faulted flags.
+The port shows ``dout_valid`` when either sequencer sends and raises ``dout_fault`` in any beat in
+which the two disagree, and a block that arrives while beats are sent marks the rest of the block.
+
+The sequencer's slot select for the state's round mux is held in sixteen register copies a set, one
+for each byte position, so that its fanout of 512 mux inputs a set does not lie on the path from the
+state into the lanes. Each copy is compared with the other set's copy.
 
 Clocking
 --------

@@ -74,14 +74,15 @@ module chirk_aes #(
   logic [1:0]              state_affine_b;
   logic                    sbox_slot_a;
   logic                    sbox_slot_b;
-  logic                    mix_slot_a;
-  logic                    mix_slot_b;
+  logic [15:0]             mix_select_a;
+  logic [15:0]             mix_select_b;
   logic                    ld_buf_a;
   logic                    ld_buf_b;
   logic                    capture_a;
   logic                    capture_b;
   logic                    capture_nokey;
-  logic                    capture_faulted;
+  logic                    capture_faulted_a;
+  logic                    capture_faulted_b;
   logic [1:0]              slot_bound_valid;
   logic [9:0]              slot_bound_tag;
   logic                    sequencer_mismatch;
@@ -99,8 +100,12 @@ module chirk_aes #(
   logic                    seeded;
 
   // output
-  logic                    block_valid;
-  logic                    block_fault;
+  logic                    block_valid_a;
+  logic                    block_valid_b;
+  logic                    block_fault_a;
+  logic                    block_fault_b;
+  logic                    code_error;
+  logic                    output_mismatch;
   logic                    fault_event;
 
   // input buffer and key store
@@ -110,9 +115,12 @@ module chirk_aes #(
   logic                    k0_req_b;
   logic [7:0]              k0_addr_b;
   logic [63:0]             k0_data_b;
-  logic [4:0]              query_tag;
-  logic                    query_valid;
-  logic                    query_loading;
+  logic [4:0]              query_tag_a;
+  logic                    query_valid_a;
+  logic                    query_loading_a;
+  logic [4:0]              query_tag_b;
+  logic                    query_valid_b;
+  logic                    query_loading_b;
   logic                    din_bound;
   logic [4:0]              din_bound_tag;
   logic                    blk_pending;
@@ -228,14 +236,15 @@ module chirk_aes #(
     .state_affine_b  (state_affine_b),
     .sbox_slot_a     (sbox_slot_a),
     .sbox_slot_b     (sbox_slot_b),
-    .mix_slot_a      (mix_slot_a),
-    .mix_slot_b      (mix_slot_b),
+    .mix_select_a    (mix_select_a),
+    .mix_select_b    (mix_select_b),
     .ld_buf_a        (ld_buf_a),
     .ld_buf_b        (ld_buf_b),
     .capture_a       (capture_a),
     .capture_b       (capture_b),
     .capture_nokey   (capture_nokey),
-    .capture_faulted (capture_faulted),
+    .capture_faulted_a (capture_faulted_a),
+    .capture_faulted_b (capture_faulted_b),
     .bound_valid     (slot_bound_valid),
     .bound_tag       (slot_bound_tag),
     .mismatch        (sequencer_mismatch)
@@ -259,8 +268,8 @@ module chirk_aes #(
     .state_affine_b (state_affine_b),
     .sbox_slot_a    (sbox_slot_a),
     .sbox_slot_b    (sbox_slot_b),
-    .mix_slot_a     (mix_slot_a),
-    .mix_slot_b     (mix_slot_b),
+    .mix_select_a   (mix_select_a),
+    .mix_select_b   (mix_select_b),
     .ld_buf_a       (ld_buf_a),
     .ld_buf_b       (ld_buf_b),
     .buf_data       (buf_data),
@@ -274,35 +283,42 @@ module chirk_aes #(
   chirk_check u_check (
     .clk                (core_clk),
     .rst_n              (core_reset_n),
-    .test_mode          (test_mode),
     .capture_a          (capture_a),
     .capture_b          (capture_b),
     .capture_nokey      (capture_nokey),
-    .capture_faulted    (capture_faulted),
-    .result             (result),
+    .capture_faulted_a  (capture_faulted_a),
+    .capture_faulted_b  (capture_faulted_b),
+    .code_error         (code_error),
+    .output_mismatch    (output_mismatch),
     .sequencer_mismatch (sequencer_mismatch),
     .lane_mismatch      (|lane_mismatch),
     .keystore_mismatch  (keystore_mismatch),
     .alarm_clear        (alarm_clear),
-    .block_valid        (block_valid),
-    .block_fault        (block_fault),
+    .block_valid_a      (block_valid_a),
+    .block_valid_b      (block_valid_b),
+    .block_fault_a      (block_fault_a),
+    .block_fault_b      (block_fault_b),
     .alarm              (alarm),
     .fault_event        (fault_event)
   );
 
   chirk_dout u_dout (
-    .clk         (core_clk),
-    .rst_n       (core_reset_n),
-    .test_mode   (test_mode),
-    .capture_a   (capture_a),
-    .capture_b   (capture_b),
-    .result      (result),
-    .block_valid (block_valid),
-    .block_fault (block_fault),
-    .dout_valid  (dout_valid),
-    .dout_data   (dout_data),
-    .dout_beat   (dout_beat),
-    .dout_fault  (dout_fault)
+    .clk           (core_clk),
+    .rst_n         (core_reset_n),
+    .test_mode     (test_mode),
+    .capture_a     (capture_a),
+    .capture_b     (capture_b),
+    .result        (result),
+    .block_valid_a (block_valid_a),
+    .block_valid_b (block_valid_b),
+    .block_fault_a (block_fault_a),
+    .block_fault_b (block_fault_b),
+    .code_error    (code_error),
+    .mismatch      (output_mismatch),
+    .dout_valid    (dout_valid),
+    .dout_data     (dout_data),
+    .dout_beat     (dout_beat),
+    .dout_fault    (dout_fault)
   );
 
   chirk_din u_din (
@@ -320,9 +336,12 @@ module chirk_aes #(
     .k0_req_b      (k0_req_b),
     .k0_addr_b     (k0_addr_b),
     .k0_data_b     (k0_data_b),
-    .query_tag     (query_tag),
-    .query_valid   (query_valid),
-    .query_loading (query_loading),
+    .query_tag_a     (query_tag_a),
+    .query_valid_a   (query_valid_a),
+    .query_loading_a (query_loading_a),
+    .query_tag_b     (query_tag_b),
+    .query_valid_b   (query_valid_b),
+    .query_loading_b (query_loading_b),
     .bound         (din_bound),
     .bound_tag     (din_bound_tag),
     .blk_pending   (blk_pending),
@@ -362,9 +381,12 @@ module chirk_aes #(
     .k0_req_b          (k0_req_b),
     .k0_addr_b         (k0_addr_b),
     .k0_data_b         (k0_data_b),
-    .query_tag         (query_tag),
-    .query_valid       (query_valid),
-    .query_loading     (query_loading),
+    .query_tag_a       (query_tag_a),
+    .query_valid_a     (query_valid_a),
+    .query_loading_a   (query_loading_a),
+    .query_tag_b       (query_tag_b),
+    .query_valid_b     (query_valid_b),
+    .query_loading_b   (query_loading_b),
     .bound_valid       ({slot_bound_valid, din_bound}),
     .bound_tag         ({slot_bound_tag, din_bound_tag}),
     .cancel_valid      (cancel_valid),

@@ -13,9 +13,12 @@ module chirk_din (
   output logic         k0_req_b,
   output logic [7:0]   k0_addr_b,
   input  logic [63:0]  k0_data_b,
-  output logic [4:0]   query_tag,
-  input  logic         query_valid,
-  input  logic         query_loading,
+  output logic [4:0]   query_tag_a,
+  input  logic         query_valid_a,
+  input  logic         query_loading_a,
+  output logic [4:0]   query_tag_b,
+  input  logic         query_valid_b,
+  input  logic         query_loading_b,
   output logic         bound,
   output logic [4:0]   bound_tag,
   output logic         blk_pending,
@@ -67,8 +70,8 @@ module chirk_din (
   logic       bind_a;
   logic       refuse_a;
 
-  assign bind_a = wait_a & query_valid;
-  assign refuse_a = wait_a & ~query_valid & ~query_loading;
+  assign bind_a = wait_a & query_valid_a;
+  assign refuse_a = wait_a & ~query_valid_a & ~query_loading_a;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -92,8 +95,8 @@ module chirk_din (
   logic       bind_b;
   logic       refuse_b;
 
-  assign bind_b = wait_b & query_valid;
-  assign refuse_b = wait_b & ~query_valid & ~query_loading;
+  assign bind_b = wait_b & query_valid_b;
+  assign refuse_b = wait_b & ~query_valid_b & ~query_loading_b;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -110,7 +113,8 @@ module chirk_din (
     end
   end
 
-  assign query_tag = tag_a;
+  assign query_tag_a = tag_a;
+  assign query_tag_b = tag_b;
 
   // key-0 reads, words 0 to 3 for set A then 4 to 7 for set B
   logic       run_a;

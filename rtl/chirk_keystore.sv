@@ -22,9 +22,12 @@ module chirk_keystore (
   input  logic         k0_req_b,
   input  logic [7:0]   k0_addr_b,
   output logic [63:0]  k0_data_b,
-  input  logic [4:0]   query_tag,
-  output logic         query_valid,
-  output logic         query_loading,
+  input  logic [4:0]   query_tag_a,
+  output logic         query_valid_a,
+  output logic         query_loading_a,
+  input  logic [4:0]   query_tag_b,
+  output logic         query_valid_b,
+  output logic         query_loading_b,
   input  logic [2:0]   bound_valid,
   input  logic [14:0]  bound_tag,
   input  logic         cancel_valid,
@@ -64,18 +67,22 @@ module chirk_keystore (
     write_beat <= key_beat;
   end
 
-  // slot state
-  logic [SLOTS-1:0] slot_valid;
-  logic [SLOTS-1:0] slot_loading;
+  // slot state, one copy for each set's lookup
+  logic [SLOTS-1:0] slot_valid_a;
+  logic [SLOTS-1:0] slot_loading_a;
+  logic [SLOTS-1:0] slot_valid_b;
+  logic [SLOTS-1:0] slot_loading_b;
   logic [SLOTS-1:0] write_slot_select;
   logic [SLOTS-1:0] cancel_select;
   logic [SLOTS-1:0] slot_start;
   logic [SLOTS-1:0] slot_finish;
 
-  assign query_valid = slot_valid[query_tag];
-  assign query_loading = slot_loading[query_tag];
-  assign slot_valid_bits = slot_valid;
-  assign slot_loading_bits = slot_loading;
+  assign query_valid_a = slot_valid_a[query_tag_a];
+  assign query_loading_a = slot_loading_a[query_tag_a];
+  assign query_valid_b = slot_valid_b[query_tag_b];
+  assign query_loading_b = slot_loading_b[query_tag_b];
+  assign slot_valid_bits = slot_valid_a;
+  assign slot_loading_bits = slot_loading_a;
 
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
@@ -115,7 +122,10 @@ module chirk_keystore (
   logic write_full_next;
 
   assign load_start = (write_round == 4'd0) & (write_beat == 2'd0);
-  assign beat_legal = (write_round < 4'(BANKS)) & (load_start | slot_loading[write_slot]);
+  // Either copy keeps a load going and both must agree that a slot is valid to stop its writes,
+  // so that an upset of one copy neither ends a load early nor cuts it short.
+  assign beat_legal = (write_round < 4'(BANKS))
+                    & (load_start | slot_loading_a[write_slot] | slot_loading_b[write_slot]);
   assign cancel_hit = cancel_valid & (cancel_slot == write_slot);
 
   always_comb begin
@@ -128,7 +138,8 @@ module chirk_keystore (
   // A valid slot can still bind a block in this cycle, so a load beat waits until the slot
   // is no longer valid and any block that bound to it is seen on bound_valid.
   assign beat_drop = write_full & (~beat_legal | cancel_hit);
-  assign write_allowed = write_full & ~beat_drop & ~slot_valid[write_slot] & ~bound_hit;
+  assign write_allowed = write_full & ~beat_drop & ~(slot_valid_a[write_slot] & slot_valid_b[write_slot])
+                       & ~bound_hit;
 
   // reads win, and each bank decides against its own reads to keep the broadcast short
   assign write_bank = {BANKS{write_allowed}} & round_select & ~(read_a_hit | read_b_hit);
@@ -146,8 +157,10 @@ module chirk_keystore (
       write_upper <= 1'b0;
       key_ready <= 1'b0;
       keyseq_event <= 1'b0;
-      slot_valid <= '0;
-      slot_loading <= '0;
+      slot_valid_a <= '0;
+      slot_loading_a <= '0;
+      slot_valid_b <= '0;
+      slot_loading_b <= '0;
       mismatch <= 1'b0;
     end else begin
       write_full <= write_full_next;
@@ -158,9 +171,12 @@ module chirk_keystore (
         write_upper <= ~write_upper;
       end
       keyseq_event <= write_full & ~beat_legal;
-      slot_valid <= slot_finish | (slot_valid & ~slot_start);
-      slot_loading <= ~slot_finish & ~cancel_select & (slot_start | slot_loading);
-      mismatch <= (rd_req_a & rd_req_b) | (k0_req_a & k0_req_b);
+      slot_valid_a <= slot_finish | (slot_valid_a & ~slot_start);
+      slot_loading_a <= ~slot_finish & ~cancel_select & (slot_start | slot_loading_a);
+      slot_valid_b <= slot_finish | (slot_valid_b & ~slot_start);
+      slot_loading_b <= ~slot_finish & ~cancel_select & (slot_start | slot_loading_b);
+      mismatch <= (rd_req_a & rd_req_b) | (k0_req_a & k0_req_b)
+                | (slot_valid_a != slot_valid_b) | (slot_loading_a != slot_loading_b);
     end
   end
 

@@ -47,8 +47,8 @@ module chirk_seq #(
   output logic [1:0]            state_affine_b,
   output logic                  sbox_slot_a,
   output logic                  sbox_slot_b,
-  output logic                  mix_slot_a,
-  output logic                  mix_slot_b,
+  output logic [15:0]           mix_select_a,
+  output logic [15:0]           mix_select_b,
   output logic                  ld_buf_a,
   output logic                  ld_buf_b,
 
@@ -56,7 +56,8 @@ module chirk_seq #(
   output logic                  capture_a,
   output logic                  capture_b,
   output logic                  capture_nokey,
-  output logic                  capture_faulted,
+  output logic                  capture_faulted_a,
+  output logic                  capture_faulted_b,
 
   // blocks bound to their key, slots A and B
   output logic [1:0]            bound_valid,
@@ -77,6 +78,7 @@ module chirk_seq #(
   logic [1:0]      load_ready_a;
   logic [1:0]      load_a;
   logic [1:0]      state_mix_a;
+  logic            mix_slot_a;
 
   logic            parity_b;
   logic [1:0]      busy_b;
@@ -90,6 +92,7 @@ module chirk_seq #(
   logic [1:0]      load_ready_b;
   logic [1:0]      load_b;
   logic [1:0]      state_mix_b;
+  logic            mix_slot_b;
 
   logic            copies_differ;
   logic [1:0]      faulted;
@@ -130,6 +133,7 @@ module chirk_seq #(
     .state_mix    (state_mix_a),
     .sbox_slot    (sbox_slot_a),
     .mix_slot     (mix_slot_a),
+    .mix_select   (mix_select_a),
     .capture      (capture_a)
   );
 
@@ -169,6 +173,7 @@ module chirk_seq #(
     .state_mix    (state_mix_b),
     .sbox_slot    (sbox_slot_b),
     .mix_slot     (mix_slot_b),
+    .mix_select   (mix_select_b),
     .capture      (capture_b)
   );
 
@@ -206,6 +211,7 @@ module chirk_seq #(
                        | (state_mix_a != state_mix_b)
                        | (sbox_slot_a != sbox_slot_b)
                        | (mix_slot_a != mix_slot_b)
+                       | (mix_select_a != mix_select_b)
                        | (capture_a != capture_b);
 
   // A mismatch marks the blocks of both slots, and a load clears the mark of its slot.
@@ -222,7 +228,8 @@ module chirk_seq #(
 
   // flags of the slot that leaves
   assign capture_nokey = nokey_a[mix_slot_a] | nokey_b[mix_slot_b];
-  assign capture_faulted = faulted[mix_slot_a] | mismatch;
+  assign capture_faulted_a = faulted[mix_slot_a] | mismatch;
+  assign capture_faulted_b = faulted[mix_slot_b] | mismatch;
 
   // slot entries of the key store binding, held through the load cycle
   assign bound_valid[0] = (busy_a[0] & bound_a[0]) | (load_a[0] & blk_bound);

@@ -38,6 +38,7 @@ module chirk_seq_control #(
   output logic [1:0]            state_mix,
   output logic                  sbox_slot,
   output logic                  mix_slot,
+  output logic [15:0]           mix_select,
   output logic                  capture
 );
 
@@ -177,6 +178,7 @@ module chirk_seq_control #(
       state_mix <= '0;
       sbox_slot <= 1'b0;
       mix_slot <= 1'b0;
+      mix_select <= '0;
       capture <= 1'b0;
     end else begin
       parity <= ~parity;
@@ -203,6 +205,7 @@ module chirk_seq_control #(
       state_mix <= mix_next;
       sbox_slot <= issue_slot;
       mix_slot <= parity;
+      mix_select <= {16{parity}};
       capture <= capture_next;
     end
   end

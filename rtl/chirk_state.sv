@@ -21,8 +21,8 @@ module chirk_state #(
   input  logic [1:0]              state_affine_b,
   input  logic                    sbox_slot_a,
   input  logic                    sbox_slot_b,
-  input  logic                    mix_slot_a,
-  input  logic                    mix_slot_b,
+  input  logic [15:0]             mix_select_a,
+  input  logic [15:0]             mix_select_b,
   input  logic                    ld_buf_a,
   input  logic                    ld_buf_b,
 
@@ -46,7 +46,7 @@ module chirk_state #(
   logic [1:0][1:0]                state_load;
   logic [1:0][1:0]                state_affine;
   logic [1:0]                     sbox_slot;
-  logic [1:0]                     mix_slot;
+  logic [1:0][15:0]               mix_select;
   logic [1:0]                     ld_buf;
   logic [1:0][LANES*CPL*32-1:0]   sbox;
   logic [1:0][LANES*CPL*16-1:0]   ld_x;
@@ -71,8 +71,8 @@ module chirk_state #(
   assign state_affine[1] = state_affine_b;
   assign sbox_slot[0] = sbox_slot_a;
   assign sbox_slot[1] = sbox_slot_b;
-  assign mix_slot[0] = mix_slot_a;
-  assign mix_slot[1] = mix_slot_b;
+  assign mix_select[0] = mix_select_a;
+  assign mix_select[1] = mix_select_b;
   assign ld_buf[0] = ld_buf_a;
   assign ld_buf[1] = ld_buf_b;
   assign sbox[0] = sbox_a;
@@ -113,8 +113,15 @@ module chirk_state #(
     end
 
     // ShiftRows, MixColumns and round key of the slot at its last phase
-    assign round_state = mix_slot[h] ? state_value[1] : state_value[0];
-    assign round_key = mix_slot[h] ? key_value[1] : key_value[0];
+    // each byte position has its own copy of the slot select, to keep the select's fanout short
+    for (genvar i = 0; i < 16; i++) begin : u_select
+      for (genvar k = 0; k < 2; k++) begin : u_share
+        localparam int BYTE = 128 * k + 8 * i;
+
+        assign round_state[BYTE +: 8] = mix_select[h][i] ? state_value[1][BYTE +: 8] : state_value[0][BYTE +: 8];
+        assign round_key[BYTE +: 8] = mix_select[h][i] ? key_value[1][BYTE +: 8] : key_value[0][BYTE +: 8];
+      end
+    end
 
     for (genvar k = 0; k < 2; k++) begin : u_share
       assign shifted[128 * k +: 128] = shift_rows(round_state[128 * k +: 128]);

@@ -21,6 +21,9 @@ PAIRS = [
     (r"u_din\.tag_a", "u_din.tag_b"),
     (r"u_state\.u_set\[0\]\.", "u_state.u_set[1]."),
     (r"u_dout\.u_buffer_a_gate", "u_dout.u_buffer_b_gate"),
+    (r"u_dout\.u_copy\[0\]\.", "u_dout.u_copy[1]."),
+    (r"u_check\.(valid_q|nokey_q|faulted_q)_a", r"u_check.\1_b"),
+    (r"u_keystore\.(slot_valid|slot_loading)_a", r"u_keystore.\1_b"),
 ]
 
 # registers that compare the copies

@@ -127,8 +127,9 @@ def judge_block(burst, expected):
         if set_a == expected and set_b == expected:
             return "correct", ""
         return "wrong", f"set A {set_a:032x}, set B {set_b:032x}, expected {expected:032x}"
+    # a receiver discards a block in which any beat carries dout_fault
     shape = " ".join(f"{beat}/{fault}" for _, beat, fault, _ in burst)
-    if 0 in faults:
+    if 1 not in faults:
         return "wrong", f"beats {shape} (beat/fault)"
     return "faulted", f"beats {shape}"
 
@@ -188,7 +189,7 @@ def classify(output, expect, targeted):
         if number in used:
             continue
         shape = " ".join(f"{beat}/{fault}" for _, beat, fault, _ in group)
-        if any(fault == 0 for _, _, fault, _ in group):
+        if all(fault == 0 for _, _, fault, _ in group):
             stray_wrong = True
             notes.append(f"stray beats at cycle {group[0][0]}: {shape} (beat/fault), not a block due then")
         else:
