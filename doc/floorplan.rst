@@ -23,19 +23,19 @@ the outline from the netlist and the LEF each time it runs and writes the figure
    * - quantity
      - value
    * - flip-flops
-     - 14,723
+     - 14,827
    * - cell area, flops as scan twins
-     - 1,716,675 um2
+     - 1,745,986 um2
    * - with 20% growth
-     - 2,060,010 um2
+     - 2,095,183 um2
    * - macros (11 x 784.48 x 118.78 um, 1 x 416.64 x 118.78 um)
      - 1,074,474 um2
    * - core at 62%
-     - 5,055,619 um2
+     - 5,112,351 um2
    * - core
-     - 2,760.96 x 1,833.30 um
+     - 2,776.32 x 1,844.64 um
    * - die
-     - 2,781.12 x 1,855.98 um, 5.16 mm2
+     - 2,796.48 x 1,867.32 um, 5.22 mm2
    * - aspect (width over height)
      - 1.498
 

@@ -260,6 +260,32 @@ proc report_entries {file} {
   return $count
 }
 
+# Gcell edges of a congestion report whose usage exceeds their track capacity. Edges that only
+# reach it, or exceed the reduced capacity that the layer adjustments leave, still have tracks
+# for the detailed router, so they are counted apart and do not stop the flow.
+proc overflow_entries {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set over 0
+  set full 0
+  foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+    if {$usage > $capacity} {
+      incr over
+    } else {
+      incr full
+    }
+  }
+  if {$over + $full != [regexp -all {violation type:} $text]} {
+    error "$file: a congestion entry without capacity and usage"
+  }
+  puts "congestion report: $over gcell edges over their tracks, $full at or under them"
+  return $over
+}
+
 # worst setup and hold of each scene, to the log and a report
 proc report_scenes {label file} {
   set report [open $file a]

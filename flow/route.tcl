@@ -87,7 +87,7 @@ foreach adjustments $layer_adjustment_sets {
   }
   file delete $congestion_report
   global_route -congestion_iterations $congestion_iterations -verbose -congestion_report_file $congestion_report
-  set overflow [report_entries $congestion_report]
+  set overflow [overflow_entries $congestion_report]
   puts "global route with $adjustments: $overflow gcell edges over capacity"
   if {$overflow == 0} {
     set routed 1
@@ -120,7 +120,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 file delete $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report
-set overflow [report_entries $congestion_report]
+set overflow [overflow_entries $congestion_report]
 if {$overflow > 0} {
   error "the repair left $overflow gcell edges over capacity"
 }
@@ -172,7 +172,7 @@ if {[worst_slack -min] < $routed_hold_floor || [worst_slack -max] < 0} {
   detailed_placement
   file delete $congestion_report
   global_route -end_incremental -congestion_report_file $congestion_report
-  set overflow [report_entries $congestion_report]
+  set overflow [overflow_entries $congestion_report]
   if {$overflow > 0} {
     error "the repair on the extracted wires left $overflow gcell edges over capacity"
   }
