@@ -155,7 +155,7 @@ CI_DIR = $(BUILD)/ci
 
 TESTS = model-test sim-rtl signoff-function synth eq eq-selftest audit-selftest check-copies check-copies-selftest \
         place eq-place check-floorplan check-floorplan-selftest utilization audit-place signoff-early \
-        final-checks signoff-routed
+        final-checks scan-shift-selftest netlist-four-state-selftest signoff-routed
 
 # make stops at the first failure, so reaching the end means every step passed
 test: $(TESTS)
@@ -165,7 +165,7 @@ model-test:
 	$(MAKE) -C model all
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
 
 signoff-early: $(LAYOUT_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early
@@ -222,16 +222,139 @@ EQ_FINAL_DIR = $(BUILD)/eq_final
 
 .PHONY: signoff signoff-run final-checks eq-final
 
-signoff: signoff-run final-checks fault-campaign
+signoff: signoff-run final-checks fault-campaign views views-selftest
 	@echo "signoff: the sign-off command and the project's checks finished; see $(SIGNOFF_OUT)/report.json"
 
 signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) -j 12 --out $(SIGNOFF_OUT)
 
-final-checks: $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_GDS) audit eq-final clock-report
+final-checks: $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_GDS) audit eq-final clock-report netlist-four-state scan-shift
 	$(PYTHON) scripts/check_copies.py $(FINAL_NETLIST)
 	$(PYTHON) scripts/check_floorplan.py $(FINAL_DEF)
 	$(PYTHON) scripts/utilization.py $(FINAL_DEF)
 
 eq-final: $(FINAL_NETLIST)
 	$(call eq_scan_command,$(EQ_FINAL_DIR),$(FINAL_NETLIST))
+
+# a pattern shifted through every scan chain of the final netlist, in shift mode, one clock at a time
+SCAN_SHIFT_DIR = $(BUILD)/scan_shift
+SCAN_CHAINS ?= $(LAYOUT_DIR)/reports/scan_chains.rpt
+SCAN_SHIFT_WALL_S = 1200
+SCAN_SHIFT_COMMAND = $(PYTHON) scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --sdc $(SDC_SHIFT) \
+                     --models $(NETLIST_SIM_MODELS) --simulator "$(call netlist_sim,{files},{top})" \
+                     --timeout $(SCAN_SHIFT_WALL_S) --out $(SCAN_SHIFT_DIR)
+
+.PHONY: scan-shift scan-shift-selftest
+
+scan-shift: $(FINAL_NETLIST)
+	$(SCAN_SHIFT_COMMAND)
+
+# Two bad inputs: a copy of the netlist with the scan data pins of two flops swapped in mid-chain, and
+# a copy of the report with one chain a flop longer and another a flop shorter. The self-test passes
+# only when the simulation runs to its end and flags both chains of each.
+scan-shift-selftest: $(FINAL_NETLIST)
+	$(SCAN_SHIFT_COMMAND) --selftest
+
+# the final netlist in four states from X, with the kit's cell and SRAM models: every control output
+# known after each reset, and one block through it
+NETLIST_SIM_DIR = $(BUILD)/netlist_sim
+NETLIST_SIM_MODELS = $(CELL_KIT)/verilog/sg13g2_udp.v $(CELL_KIT)/verilog/sg13g2_stdcell.v \
+                     $(SRAM_KIT)/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_KIT)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+                     $(SRAM_KIT)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+NETLIST_SIM_WALL_S = 1200
+netlist_sim_command = mkdir -p $(1); \
+  printf '%s\n' +define+FUNCTIONAL $(NETLIST_SIM_MODELS) $(2) tb/netlist/chirk_netlist_tb.sv > $(1)/files.f; \
+  timeout $(NETLIST_SIM_WALL_S) $(call netlist_sim,$(1)/files.f,chirk_netlist_tb) > $(1)/sim.log 2>&1; \
+  status=$$?; last=$$(grep -E '^NETLIST (PASS|FAIL)$$' $(1)/sim.log | tail -n 1)
+
+.PHONY: netlist-four-state netlist-four-state-selftest
+
+netlist-four-state: $(FINAL_NETLIST)
+	@$(call netlist_sim_command,$(NETLIST_SIM_DIR),$(FINAL_NETLIST)); \
+	if [ $$status -ne 0 ] || [ "$$last" != "NETLIST PASS" ]; then \
+	  grep -m 20 -E 'NETLIST FAIL|ERROR|Error|error' $(NETLIST_SIM_DIR)/sim.log; \
+	  echo "netlist four-state: FAIL (exit $$status), see $(NETLIST_SIM_DIR)/sim.log"; exit 1; \
+	fi; \
+	grep -E '^(CHECK|NOTE|SUMMARY)' $(NETLIST_SIM_DIR)/sim.log; echo "netlist four-state: PASS"
+
+# A copy of the netlist has the reset pin of the alarm register tied high. The register keeps its own
+# value until ALARM_CLEAR, so it holds X, and the self-test passes only when the check fails on alarm
+# in a run that still reaches its end.
+netlist-four-state-selftest: $(FINAL_NETLIST)
+	mkdir -p $(NETLIST_SIM_DIR)/selftest
+	$(PYTHON) scripts/tie_reset.py --netlist $(FINAL_NETLIST) --port alarm --out $(NETLIST_SIM_DIR)/selftest/tied.v
+	@$(call netlist_sim_command,$(NETLIST_SIM_DIR)/selftest,$(NETLIST_SIM_DIR)/selftest/tied.v); \
+	if [ $$status -ne 0 ] && [ "$$last" = "NETLIST FAIL" ] && grep -q 'unknown control output:.* alarm' $(NETLIST_SIM_DIR)/selftest/sim.log; then \
+	  echo "netlist four-state self-test: PASS (the check failed on alarm, exit $$status)"; \
+	else \
+	  echo "netlist four-state self-test: FAIL (exit $$status, last line '$$last')"; exit 1; \
+	fi
+
+# hand-off views of the final layout, each corner's timing model in a router session of its own
+VIEWS_DIR = $(BUILD)/views
+VIEWS_WORK = $(BUILD)/views_work
+VIEWS_LAYOUT_DIR ?= $(LAYOUT_DIR)
+VIEWS_LIB_DIR ?= $(LAYOUT_LIB_DIR)
+VIEWS_LIBERTY = $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+VIEWS_SPEF = $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+VIEWS_SDC = $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
+VIEWS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_SDC) \
+        $(VIEWS_DIR)/manifest.txt
+VIEWS_INPUTS = $(addprefix $(VIEWS_LAYOUT_DIR)/6_final.,odb def v gds) $(SDC_FUNC) $(SDC_SHIFT) $(SIGNOFF_DIR)/sdc.tcl \
+               flow/config.tcl flow/views.tcl scripts/check_views.py $(wildcard $(VIEWS_LIB_DIR)/*) $(LAYOUT_MACRO_VIEWS) \
+               $(LAYOUT_RC_RULES)
+VIEWS_ENV = LAYOUT_DIR=$(VIEWS_LAYOUT_DIR) LAYOUT_LIB_DIR=$(VIEWS_LIB_DIR) LAYOUT_SDC=$(SDC_FUNC) VIEWS_DIR=$(VIEWS_DIR) \
+            VIEWS_WORK=$(VIEWS_WORK)
+VIEWS_CHECK = $(PYTHON) scripts/check_views.py --top $(TOP) --netlist $(VIEWS_DIR)/$(TOP).v --def $(VIEWS_LAYOUT_DIR)/6_final.def
+VIEWS_CHECK_ALL = $(VIEWS_CHECK) --lef $(VIEWS_DIR)/$(TOP).lef $(addprefix --liberty ,$(VIEWS_LIBERTY)) \
+                  $(addprefix --spef ,$(VIEWS_SPEF)) --gds $(VIEWS_DIR)/$(TOP).gds $(addprefix --sdc ,$(VIEWS_SDC))
+
+.PHONY: views views-selftest
+
+views: $(VIEWS)
+
+$(VIEWS_WORK)/inputs.sha256: $(VIEWS_LAYOUT_DIR)/6_final.odb $(VIEWS_LAYOUT_DIR)/6_final.gds FORCE
+	$(call stamp,$(VIEWS_INPUTS),$(PNR_VERSION) $(VIEWS_ENV) $(CORNERS))
+
+# the first corner's session also writes the abstract
+$(VIEWS) &: $(VIEWS_WORK)/inputs.sha256
+	$(if $(PNR_RUN),,$(error PNR_RUN is not set: tools/tools.mk names the router))
+	rm -f $(VIEWS)
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)/logs
+	@for corner in $(CORNERS); do \
+	  abstract=$$([ $$corner = $(firstword $(CORNERS)) ] && echo 1 || echo 0); \
+	  $(VIEWS_ENV) VIEWS_CORNER=$$corner VIEWS_LEF=$$abstract $(PNR_RUN) flow/views.tcl \
+	    > $(VIEWS_WORK)/logs/$$corner.log 2>&1 || { tail -20 $(VIEWS_WORK)/logs/$$corner.log; exit 1; }; \
+	  grep "views stage" $(VIEWS_WORK)/logs/$$corner.log; \
+	done
+	cp $(VIEWS_LAYOUT_DIR)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
+	cp $(VIEWS_LAYOUT_DIR)/6_final.v $(VIEWS_DIR)/$(TOP).v
+	cp $(SDC_FUNC) $(VIEWS_DIR)/$(TOP)_func.sdc
+	cp $(SDC_SHIFT) $(VIEWS_DIR)/$(TOP)_shift.sdc
+	$(VIEWS_CHECK_ALL) --manifest $(VIEWS_DIR)/manifest.txt
+
+# The check must fail on a LEF without the din_valid pin, on a slow Liberty without din_valid's
+# arcs and on an empty typical SPEF.
+VIEWS_SELFTEST = $(VIEWS_WORK)/selftest
+VIEWS_DROP_ARCS = awk '/^ *pin\(/ { inside = index($$0, "\"din_valid\"") > 0 } \
+  inside && /^ *timing\(\) *\{/ { skip = 1; depth = 0 } \
+  skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth <= 0) skip = 0; next } { print }'
+
+views-selftest: $(VIEWS)
+	rm -rf $(VIEWS_SELFTEST)
+	mkdir -p $(VIEWS_SELFTEST)
+	sed '/^  PIN din_valid$$/,/^  END din_valid$$/d' $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_SELFTEST)/$(TOP).lef
+	$(VIEWS_DROP_ARCS) $(firstword $(VIEWS_LIBERTY)) > $(VIEWS_SELFTEST)/$(TOP).lib
+	: > $(VIEWS_SELFTEST)/$(TOP).spef
+	! cmp -s $(VIEWS_SELFTEST)/$(TOP).lef $(VIEWS_DIR)/$(TOP).lef
+	! cmp -s $(VIEWS_SELFTEST)/$(TOP).lib $(firstword $(VIEWS_LIBERTY))
+	@if $(VIEWS_CHECK) --lef $(VIEWS_SELFTEST)/$(TOP).lef > $(VIEWS_SELFTEST)/lef.log 2>&1; then \
+	  echo "views-selftest: the check passed a LEF without din_valid"; exit 1; fi
+	@grep "no pin din_valid" $(VIEWS_SELFTEST)/lef.log
+	@if $(VIEWS_CHECK) --liberty $(VIEWS_SELFTEST)/$(TOP).lib > $(VIEWS_SELFTEST)/lib.log 2>&1; then \
+	  echo "views-selftest: the check passed a Liberty without din_valid's arcs"; exit 1; fi
+	@grep "input din_valid has no setup arc" $(VIEWS_SELFTEST)/lib.log
+	@if $(VIEWS_CHECK) --spef $(VIEWS_SELFTEST)/$(TOP).spef > $(VIEWS_SELFTEST)/spef.log 2>&1; then \
+	  echo "views-selftest: the check passed an empty SPEF"; exit 1; fi
+	@grep "spef: empty" $(VIEWS_SELFTEST)/spef.log
+	@echo "views-selftest: the check failed on each bad view, as it must"

@@ -106,5 +106,86 @@ own drop comes on top of it.
 Hand-off views
 --------------
 
-The GDS, LEF abstract, Liberty timing views, netlist, SPEF and SDC are built by the Makefile from the
-repository. The routed views are not built yet.
+``make views`` builds the hand-off set in ``build/views`` from the final layout, and ``make signoff``
+builds it too. Like every stage, it runs again only when the content of an input changes. The set
+and the checksum of each file are listed in ``manifest.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``chirk_aes.gds``
+     - the final layout
+   * - ``chirk_aes.v``
+     - the final netlist, without fill cells
+   * - ``chirk_aes.lef``
+     - the abstract
+   * - ``chirk_aes_<corner>.lib``
+     - the timing model in functional mode, one for each corner
+   * - ``chirk_aes_<corner>.spef``
+     - the parasitics of the final layout, one for each corner
+   * - ``chirk_aes_func.sdc``, ``chirk_aes_shift.sdc``
+     - the block's constraints in functional and scan shift mode
+
+The abstract has the die's size, every port as a pin on its own layer (Metal3 on the west and east
+edges, Metal4 on the north and south edges) with its antenna values, and ``VDD`` and ``VSS`` on
+the TopMetal1 straps. Every layer from Metal1 to TopMetal1 is blocked over the whole die, so the
+chip routes across the block on TopMetal2 only.
+
+Each corner's model and SPEF are written by a router session of their own, because with several
+corners loaded the fast model can take the slow corner's clock-to-output delays. The model is
+written from the functional constraints without their ``set_driving_cell`` line, since a driver on
+a clock port would be counted into every arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cell view
+     - SRAM view
+     - extraction rules
+   * - ``slow_1p08V_125C``
+     - slow_1p08V_125C
+     - slow_1p08V_125C
+     - the kit's rules, coupling x1.10, fringe x1.15, resistance x1.17
+   * - ``typ_1p20V_25C``
+     - typ_1p20V_25C
+     - typ_1p20V_25C
+     - the kit's rules
+   * - ``fast_1p32V_m40C``
+     - fast_1p32V_m40C
+     - fast_1p32V_m55C
+     - the kit's rules, coupling x0.90, fringe x0.85, resistance x0.83
+
+The kit gives one set of extraction rules for the flow, so the slow and fast SPEF are estimates. Their
+factors are the medians by which the kit's own maximum and minimum rule sets differ from the nominal
+set of the same family. The typical SPEF is the flow's own extraction.
+
+Each model holds the setup and hold checks of the inputs and the clock-to-output arcs of the
+outputs, all against the clock port, and the earliest and latest insertion delay of each clock
+tree. The checks already carry the block's 5% derates, and the clock-to-output arcs carry none, so
+the chip's own cell derates apply to them. The insertion delay is counted only where the clock is
+propagated, so the chip must time the block with propagated clocks.
+
+The models do not cover the following:
+
+* scan shift, which is timed only on the flat layout with ``chirk_aes_shift.sdc``
+* ``scan_en`` and ``test_mode``, which are held low, the unread inputs ``cfg_addr[1:0]`` and
+  ``cfg_wdata[31:16]``, and the scan ports without a chain, so these ports have no arc
+* recovery and removal at the reset ports, which carry only the one-period bound of their
+  ``set_max_delay`` as a setup arc
+* path exceptions with ``-through`` or ``-to``, which the model leaves out. The block has such
+  exceptions only between its own registers, so no port arc depends on them.
+
+The constraints source the port budget procedures of the sign-off environment
+(``/opt/signoff/sdc.tcl``), which the reader of ``chirk_aes_func.sdc`` and ``chirk_aes_shift.sdc``
+must provide.
+
+``make views`` fails when a view is missing or empty, when the abstract's size is not the die's
+or it lacks a port, an obstruction or a supply pin, when a model or SPEF lacks a port, or when a
+model has no setup and hold check on a ``din_*`` input or no clock-to-output arc on a ``din_*`` or
+``dout_*`` output. ``make views-selftest`` shows that the check fails on an abstract without
+``din_valid``, on a slow model without ``din_valid``'s checks and on an empty SPEF.
+``VIEWS_LAYOUT_DIR``, ``VIEWS_LIB_DIR`` and ``VIEWS_DIR`` take the views from another layout and
+restricted library, and put them in another folder.

@@ -1,0 +1,113 @@
+source [file join [file dirname [info script]] config.tcl]
+set_thread_count $threads
+set stage_start [clock seconds]
+
+set view_corner [setting VIEWS_CORNER typ_1p20V_25C]
+set views_dir [setting VIEWS_DIR $root/build/views]
+set work_dir [setting VIEWS_WORK $root/build/views_work]
+set write_lef [setting VIEWS_LEF 0]
+file mkdir $views_dir $work_dir
+
+proc step_done {name} {
+  global step_start
+  puts [format "views step %-20s %5d s" $name [expr {[clock seconds] - $step_start}]]
+  set step_start [clock seconds]
+}
+set step_start [clock seconds]
+
+# one corner's views of the cells and macros
+# The kit has the SRAMs' fast view at -55 C only, so it stands beside the cells' -40 C view.
+set macro_corner [expr {$view_corner eq $fast_corner ? $macro_fast_corner : $view_corner}]
+foreach lib [find_view *stdcell*$view_corner*.lib ""] {
+  read_liberty $lib
+}
+foreach master $macro_masters {
+  read_liberty [lindex [find_view $master*$macro_corner*.lib $kit/sg13g2_sram/lib/${master}_$macro_corner.lib] 0]
+}
+read_db $layout_dir/6_final.odb
+step_done load
+
+# extraction rules of the corner
+# The kit ships one set of rules for the flow. Its max and min rule sets differ from their own
+# nominal set by these medians (coupling, fringe, resistance), so the slow and fast corners scale
+# the flow's rules alike. The typical corner takes them as they are.
+set rc_scales {
+  slow_1p08V_125C {1.10 1.15 1.17}
+  fast_1p32V_m40C {0.90 0.85 0.83}
+}
+set corner_rules $rcx_rules
+if {[dict exists $rc_scales $view_corner]} {
+  lassign [dict get $rc_scales $view_corner] coupling_scale fringe_scale resistance_scale
+  set corner_rules $work_dir/rcx_$view_corner.rules
+  set source [open $rcx_rules]
+  set target [open $corner_rules w]
+  set section ""
+  set scaled 0
+  while {[gets $source line] >= 0} {
+    set words [regexp -inline -all {\S+} $line]
+    if {[llength $words] == 4 && [string is double -strict [lindex $words 0]]} {
+      lassign $words distance coupling fringe resistance
+      if {![string match *RESOVER* $section]} {
+        set coupling [expr {$coupling * $coupling_scale}]
+        set fringe [expr {$fringe * $fringe_scale}]
+      }
+      set line [format "%s %.6g %.6g %.6g" $distance $coupling $fringe [expr {$resistance * $resistance_scale}]]
+      incr scaled
+    } elseif {[string match "Metal *" $line]} {
+      set section $line
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+  if {$scaled == 0} {
+    error "views: no rule of $rcx_rules has the four columns that are scaled"
+  }
+  puts "views: $scaled rules of $rcx_rules scaled for $view_corner"
+}
+
+# parasitics
+set spef $views_dir/${top}_$view_corner.spef
+extract_parasitics -ext_model_file $corner_rules
+write_spef $spef
+read_spef $spef
+step_done extraction
+
+# functional constraints without the input drivers
+# A driving cell on the clock ports would be counted into every arc of the model, so the model
+# is written from a copy of the constraints without set_driving_cell.
+set model_sdc $work_dir/func_$view_corner.sdc
+set source [open $sdc]
+set target [open $model_sdc w]
+set dropped 0
+while {[gets $source line] >= 0} {
+  if {[regexp {^\s*set_driving_cell\M} $line]} {
+    if {[string index $line end] eq "\\"} {
+      error "views: a set_driving_cell line of $sdc goes on to the next line"
+    }
+    incr dropped
+    continue
+  }
+  puts $target $line
+}
+close $source
+close $target
+puts "views: $dropped set_driving_cell lines left out of $model_sdc"
+set ::clock_tree_built 1
+read_sdc $model_sdc
+report_worst_slack -max
+report_worst_slack -min
+step_done constraints
+
+# timing model
+write_timing_model -library_name ${top}_$view_corner -cell_name $top $views_dir/${top}_$view_corner.lib
+step_done model
+
+# abstract, the same at every corner
+# Every layer that the block uses is blocked over the whole die, so the chip routes across it on
+# TopMetal2 only.
+if {$write_lef} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
+  step_done abstract
+}
+puts "views stage $view_corner: [expr {[clock seconds] - $stage_start}] s"
