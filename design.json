@@ -87,7 +87,8 @@
       "+test=reset_beats",
       "+test=reset_sweep +seed=1",
       "+test=reset_sweep +seed=2",
-      "+test=regs"
+      "+test=regs",
+      "+test=overrun"
     ]
   },
   "spec": "doc/specification.rst",

@@ -318,7 +318,8 @@ An access is a four-phase handshake on ``cfg_clk``. The host raises ``cfg_req`` 
 and raises ``cfg_ack``, with ``cfg_rdata`` valid for a read. The host then drops ``cfg_req``, and
 the block drops ``cfg_ack``. The next request may start once ``cfg_ack`` is low. ``cfg_ack`` rises
 five ``cfg_clk`` cycles after the edge that takes ``cfg_req``, or six when a synchronizer takes an
-extra cycle. A write returns ``cfg_rdata`` as 0, and ``cfg_rdata`` keeps its value after ``cfg_ack``
+extra cycle. This holds for a request taken from the fifth rising edge of ``cfg_clk`` after the
+release of ``cfg_rst_n`` and of ``core_rst_n``, and an earlier request can be acknowledged later. A write returns ``cfg_rdata`` as 0, and ``cfg_rdata`` keeps its value after ``cfg_ack``
 falls.
 
 .. list-table:: Registers
@@ -431,7 +432,8 @@ low during ``core_rst_n``. ``cfg_ack`` stays low during ``cfg_rst_n``, and a req
 A beat offered in the first cycle after ``core_rst_n`` is released is not taken, because
 ``din_ready`` stays low until seeding ends. A round-key beat is taken from the third ``core_clk``
 cycle after release. A register request made in the first ``cfg_clk`` cycle after ``cfg_rst_n`` is
-released is served normally.
+released, with ``core_rst_n`` high, is served, and ``cfg_ack`` rises at the tenth rising edge of
+``cfg_clk`` after the release, or at the eleventh when a synchronizer takes an extra cycle.
 
 Scan
 ----

@@ -283,6 +283,7 @@ module chirk_aes_tb;
   bit trng_on;
   int trng_budget;
   int trng_gap;
+  bit inputs_still;
 
   // reset bookkeeping
   int core_resets;
@@ -368,6 +369,11 @@ module chirk_aes_tb;
   int unsigned host_req_cycle;
   int unsigned host_ack_cycle;
   real host_ack_time;
+
+  // cfg_clk rising edges, counted from the start and at each release
+  int unsigned cfg_cycle;
+  int unsigned cfg_release_edge;
+  int unsigned core_release_edge;
 
   // messages
   function automatic void fail(string message);
@@ -657,9 +663,11 @@ module chirk_aes_tb;
   end
 
   initial begin : cfg_sampler
+    cfg_cycle = 0;
     wait (config_done);
     forever begin
       @(posedge cfg_clk);
+      cfg_cycle = cfg_cycle + 1;
       #(cfg_sample_ns);
       cfg_sample();
       -> cfg_sampled;
@@ -709,10 +717,12 @@ module chirk_aes_tb;
         din_presented = din_queue[0].id;
       end else begin
         din_valid = 1'b0;
-        din_data = random_word();
-        din_beat = 2'($urandom);
-        din_tag = 5'($urandom);
         din_presented = -1;
+        if (!inputs_still) begin
+          din_data = random_word();
+          din_beat = 2'($urandom);
+          din_tag = 5'($urandom);
+        end
       end
     end
   end
@@ -737,11 +747,13 @@ module chirk_aes_tb;
         key_presented = key_queue[0].id;
       end else begin
         key_valid = 1'b0;
-        key_data = random_word();
-        key_slot = 5'($urandom);
-        key_round = 4'($urandom);
-        key_beat = 2'($urandom);
         key_presented = -1;
+        if (!inputs_still) begin
+          key_data = random_word();
+          key_slot = 5'($urandom);
+          key_round = 4'($urandom);
+          key_beat = 2'($urandom);
+        end
       end
     end
   end
@@ -779,7 +791,10 @@ module chirk_aes_tb;
   always @(posedge core_rst_n) begin
     core_releases++;
     core_release_cycle = cycle;
+    core_release_edge = cfg_cycle;
   end
+
+  always @(posedge cfg_rst_n) cfg_release_edge = cfg_cycle;
 
   always @(negedge cfg_rst_n) begin
     cfg_resets++;
@@ -1448,8 +1463,11 @@ module chirk_aes_tb;
                              output logic [31:0] rdata, output bit done);
     int resets_before;
     int releases_before;
+    int core_resets_before;
     bit during_reset;
     int waited;
+    int unsigned take_edge;
+    int unsigned ack_edge;
     done = 1'b0;
     rdata = '0;
     @(posedge cfg_clk);
@@ -1460,12 +1478,14 @@ module chirk_aes_tb;
     end
     resets_before = cfg_resets;
     releases_before = core_releases;
+    core_resets_before = core_resets;
     during_reset = core_rst_n !== 1'b1;
     cfg_we = write;
     cfg_addr = addr;
     cfg_wdata = wdata;
     cfg_req = 1'b1;
     host_req_cycle = cycle;
+    take_edge = cfg_cycle + 1;
     waited = 0;
     forever begin
       @(cfg_sampled);
@@ -1481,6 +1501,21 @@ module chirk_aes_tb;
     rdata = s_cfg_rdata;
     host_ack_cycle = cycle;
     host_ack_time = $realtime;
+
+    // acknowledge latency in cfg_clk edges
+    // a request raised in the first cycle after cfg_rst_n waits for the port to leave reset and to see
+    // the core running, so its acknowledge is counted from the release
+    ack_edge = cfg_cycle;
+    if (!during_reset && core_resets == core_resets_before) begin
+      if (take_edge == cfg_release_edge + 2) begin
+        if (ack_edge - cfg_release_edge != 10 && ack_edge - cfg_release_edge != 11)
+          fail($sformatf("cfg_ack for a request made in the first cfg_clk cycle after cfg_rst_n rose at edge %0d after the release, expected 10 or 11",
+                         ack_edge - cfg_release_edge));
+      end else if (take_edge >= cfg_release_edge + 5 && take_edge >= core_release_edge + 5) begin
+        if (ack_edge - take_edge != 5 && ack_edge - take_edge != 6)
+          fail($sformatf("cfg_ack rose %0d cfg_clk cycles after the edge that took cfg_req, expected 5 or 6", ack_edge - take_edge));
+      end
+    end
     if (during_reset && core_releases == releases_before) fail("a request made during core_rst_n was acknowledged before the core left reset");
     if (write && rdata !== 32'h0) fail($sformatf("a write to 0x%02x returned cfg_rdata 0x%08x", addr, rdata));
     repeat (hold) @(cfg_sampled);
@@ -2183,6 +2218,43 @@ module chirk_aes_tb;
     wait_until_idle(latency_spec + 100, "block after the entropy checks");
   endtask
 
+  // OVERRUN_COUNT into bit 15, one entropy word dropped in every trng_clk cycle
+  task automatic test_overrun();
+    logic [31:0] v;
+    int level;
+
+    // seeded with periodic reseeds off, so that nothing reads the pool afterwards
+    reg_write(ADDR_CTRL, 32'h0);
+    trng_gap = 1;
+    trng_on = 1'b1;
+    wait_seeded(3000);
+    trng_on = 1'b0;
+    wait_cycles(60);
+    reg_read(ADDR_POOL_LEVEL, v);
+    level = int'(v[8:0]);
+
+    // pool and FIFO filled, then 32767 words dropped
+    // the idle data and key inputs are held still meanwhile, which saves about a fifth of the run time
+    inputs_still = 1'b1;
+    trng_budget = 256 - level + 8 + 32767;
+    trng_on = 1'b1;
+    while (trng_budget != 0) @(trng_sampled);
+    wait_cycles(60);
+    expect_reg(ADDR_POOL_LEVEL, 32'h1FF, 32'd256, "with the pool full");
+    expect_reg(ADDR_OVERRUN_COUNT, 32'hFFFF, 32'h7FFF, "after 32767 words dropped");
+
+    // five more
+    trng_budget = 5;
+    while (trng_budget != 0) @(trng_sampled);
+    wait_cycles(60);
+    expect_reg(ADDR_OVERRUN_COUNT, 32'hFFFF, 32'h8004, "after 32772 words dropped");
+    reg_read(ADDR_STATUS, v);
+    if (!v[ST_OVERRUN]) fail("OVERRUN not set by dropped entropy words");
+    trng_on = 1'b0;
+    inputs_still = 1'b0;
+    check_registers("end of the overrun run");
+  endtask
+
   task automatic test_regs();
     logic [31:0] v;
     logic [7:0] unmapped [12];
@@ -2618,6 +2690,7 @@ module chirk_aes_tb;
     trng_on = 1'b0;
     trng_budget = -1;
     trng_gap = 0;
+    inputs_still = 1'b0;
     core_resets = 0;
     core_releases = 0;
     cfg_resets = 0;
@@ -2692,7 +2765,7 @@ module chirk_aes_tb;
     trng_drive_ns = 3.0;
     trng_sample_ns = trng_period_ps / 1000.0 - 0.1;
     align_tolerance_ps = longint'(core_drive_ns * 500.0);
-    watchdog_ns = 150000.0;
+    watchdog_ns = test_name == "overrun" ? 1600000.0 : 150000.0;
     config_done = 1'b1;
 
     build_sbox();
@@ -2736,6 +2809,10 @@ module chirk_aes_tb;
       "regs": begin
         bring_up(1'b0);
         test_regs();
+      end
+      "overrun": begin
+        bring_up(1'b0);
+        test_overrun();
       end
       default: fail($sformatf("no run named %s", test_name));
     endcase
