@@ -155,7 +155,7 @@ CI_DIR = $(BUILD)/ci
 
 TESTS = model-test sim-rtl signoff-function synth eq eq-selftest audit-selftest check-copies check-copies-selftest \
         place eq-place check-floorplan check-floorplan-selftest utilization audit-place signoff-early \
-        final-checks scan-shift-selftest netlist-four-state-selftest signoff-routed
+        final-checks netlist-cones-selftest scan-shift-selftest netlist-four-state-selftest signoff-routed
 
 # make stops at the first failure, so reaching the end means every step passed
 test: $(TESTS)
@@ -228,13 +228,31 @@ signoff: signoff-run final-checks fault-campaign views views-selftest
 signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) -j 12 --out $(SIGNOFF_OUT)
 
-final-checks: $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_GDS) audit eq-final clock-report netlist-four-state scan-shift
+final-checks: $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_GDS) audit eq-final clock-report netlist-four-state scan-shift \
+              netlist-cones
 	$(PYTHON) scripts/check_copies.py $(FINAL_NETLIST)
 	$(PYTHON) scripts/check_floorplan.py $(FINAL_DEF)
 	$(PYTHON) scripts/utilization.py $(FINAL_DEF)
 
 eq-final: $(FINAL_NETLIST)
 	$(call eq_scan_command,$(EQ_FINAL_DIR),$(FINAL_NETLIST))
+
+# The cone of every flip-flop, clock gate enable, SRAM input and output port of the final netlist,
+# mapped back to RTL register bits, must lie inside the cone of the same endpoint in the RTL.
+NETLIST_CONES_DIR = $(BUILD)/netlist_cones
+NETLIST_CONES_COMMAND = $(PYTHON) scripts/netlist_cones.py --netlist $(FINAL_NETLIST) --liberty $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) \
+                        --rtl $(RTL) --top $(TOP) --out $(NETLIST_CONES_DIR)
+
+.PHONY: netlist-cones netlist-cones-selftest
+
+netlist-cones: $(FINAL_NETLIST) $(CELL_LIB_SLOW)
+	$(NETLIST_CONES_COMMAND)
+
+# Three bad copies of the netlist: another lane's share register wired into the cone of
+# u_lane[0].u_lane.r2_t_a[0], the a and b inputs of one partial product swapped, and bits 3 and 4
+# of one check side swapped. The self-test passes only when the check reports each of them.
+netlist-cones-selftest: $(FINAL_NETLIST) $(CELL_LIB_SLOW)
+	$(NETLIST_CONES_COMMAND) --selftest
 
 # a pattern shifted through every scan chain of the final netlist, in shift mode, one clock at a time
 SCAN_SHIFT_DIR = $(BUILD)/scan_shift
