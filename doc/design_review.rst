@@ -30,10 +30,11 @@ run that covers it. A row whose cover is marked *planned* has no test in the rep
      - Every control that steers shares exists once for each set, with its own clock gate, and the
        copies are compared every cycle.
      - Bench run ``fault`` (codeword faults at the ports), and the fault-injection campaign over
-       every control register (``make fault-campaign``, run 4). The campaign fails today: 36 of
-       6741 runs give a wrong output without ``dout_fault``, because the output stage, the check's
-       valid bit and the key store's slot valid bits exist once, and one sequencer copy can capture
-       a second time alone. These are open and listed in ``signoff/pending``.
+       every control register (``make fault-campaign``). Run 4 found 36 of 6741 runs wrong without
+       ``dout_fault``, because the output stage, the check's valid bit and the key store's slot bits
+       existed once and one sequencer copy could capture a second time alone. These now exist once
+       for each copy or need both copies, and run 9 gives 0 of 7455. Open: 16 runs hang until a
+       reset (input buffer read state, one key store write slot bit).
    * - DR-3
      - After reset the keystream generators start from a known state, so the first block's masks
        are known.
@@ -72,7 +73,7 @@ run that covers it. A row whose cover is marked *planned* has no test in the rep
      - serious
      - The core is sized from each flop at its scan twin's placed area, plus 20%.
      - ``scripts/utilization.py`` on the placed and routed designs, in CI: 57.8% placed (run 2),
-       59.9% routed (run 6).
+       59.9% routed (run 6), 59.7% routed after the fault fixes (run 9).
    * - DR-9
      - The kit's SRAM fast views are at -55 C, the cells' at -40 C.
      - note
@@ -86,14 +87,29 @@ run that covers it. A row whose cover is marked *planned* has no test in the rep
        (t and d in the lane, both sides of the check apart), and no stage's logic combines more
        than its table allows.
      - ``model/probing.py`` glitch-extended probes over each stage's registered inputs.
-       *Planned*: a probe on the final netlist.
+       ``scripts/netlist_cones.py`` (``make netlist-cones``, in ``make final-checks``) maps every
+       flip-flop of the final netlist to its RTL register and fails where the register bits, ports
+       or SRAM outputs that reach a flip-flop, clock gate enable, SRAM input or output port through
+       logic are not a subset of those that reach it in the RTL. On the final netlist of run 10 no
+       cone has an extra member, over 11232 flip-flops of the lanes, the state and the output
+       stage and 7071 other endpoints, and its self-test must report three netlists joined on
+       purpose. The check is structural. The security of each cone still rests on the proofs of
+       ``model/probing.py`` over the RTL cones, which cover the lane, linear layer and checker
+       stages modelled there and not every cone. The scan multiplexer is taken as held by
+       ``scan_en`` at 0, so a flip-flop's scan neighbour is not counted in its cone, and the
+       clock, reset and scan logic is not checked. *Open*: under the glitch-extended model each
+       scan flip-flop's multiplexer also sees its chain neighbour, which for 14,204 of the 14,798
+       flop-to-flop links lies outside the RTL cone, and the chain order, set by location, does
+       not keep the shares of one value apart (``signoff/pending``).
    * - R2-2
      - Synthesis may merge the two copies of the control, which are equal without a fault, and
        remove the detection.
      - serious
      - Registers are kept by the synthesis script.
-     - ``scripts/check_copies.py`` on the synthesized and placed netlists (``make check-copies``),
-       with a self-test that merges one copy away. *Planned*: the fault campaign on the netlist.
+     - ``scripts/check_copies.py`` on the synthesized, placed and final netlists
+       (``make check-copies``, ``make final-checks``), including the output sequencers, the check's
+       flags and the key store's slot bits, with a self-test that merges one copy away. *Planned*:
+       the fault campaign on the netlist.
    * - R2-3
      - A block that arrives while its slot is loading receives the old round key 0 and then the
        new rounds 1 to 10.

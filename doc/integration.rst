@@ -63,9 +63,15 @@ the DMA engine and the key manager must register the port signals within those b
      - the chain's clock
      - 30% of the period
 
-Every input is assumed to be driven by ``sg13g2_buf_4`` and every output to drive 15 fF. All
-outputs come straight from flip-flops, so ``din_ready`` and ``key_ready`` carry no combinational path
-from any input.
+Every input is assumed to be driven by ``sg13g2_buf_4`` and every output to drive 15 fF. The
+outputs come from flip-flops, ``dout_valid``, ``dout_beat`` and ``dout_fault`` through a few gates
+that combine the two output sequencers, so no output, ``din_ready`` and ``key_ready`` among them,
+carries a combinational path from any input.
+
+The receiver of the output port must discard a block in which any beat carries ``dout_fault``, or
+whose four beats do not arrive in order in consecutive cycles. Without an upset ``dout_fault`` has
+one value for the four beats of a block, but an upset in the output stage while a block leaves
+raises it from a later beat on.
 
 Resets
 ------

@@ -101,4 +101,38 @@ others are the flow's. Area is the standard-cell area of the stage, without the 
      - 1.960
      - :doc:`r08_signoff_record`
 
-``runs/signoff.csv`` is written by the sign-off command's ``--record`` option (run 8).
+   * - 9
+     - bb53644
+     - routing and slack; fault campaign
+     - +0.009
+     - 0
+     - +0.108
+     - 0 (2 edges at their track count)
+     - 0 (router)
+     - 1.984
+     - :doc:`r09_fault_and_setup_fixes`
+   * - 10
+     - 5b1b61d
+     - whole sign-off
+     - +0.009
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 1.984
+     - :doc:`r10_whole_signoff`
+   * - 11
+     - b909a5f
+     - whole sign-off, figures recorded, final checks
+     - +0.009
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 1.984
+     - :doc:`r11_signoff_record`
+
+``runs/signoff.csv`` is written by the sign-off command's ``--record`` option (run 11, before that
+run 8). ``runs/route.png`` is the flow's picture of the routed design of run 10
+(``make route-picture``), reduced to 1200 pixels and 64 colours with ImageMagick's ``convert``, and
+``runs/place.png`` the placed design of the same run (``make place-picture``).
