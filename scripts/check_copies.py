@@ -13,6 +13,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from verilog_netlist import register_name  # noqa: E402
+
 # set A name pattern, set B replacement
 PAIRS = [
     (r"u_seq\.u_control_a\.", "u_seq.u_control_b."),
@@ -52,11 +55,6 @@ def read_instances(path):
             instances[current[1]] = (current[0], pins)
             current = None
     return instances
-
-
-def register_name(instance):
-    """The RTL register behind a flip-flop instance, without the synthesis suffix."""
-    return re.sub(r"\$_\w+$", "", instance)
 
 
 def is_state_element(master):

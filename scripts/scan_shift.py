@@ -14,15 +14,16 @@ import time
 from collections import defaultdict
 from pathlib import Path
 
-TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|//[^\n]*|/\*.*?\*/|\S", re.S)
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import verilog_netlist  # noqa: E402
+
 HEADER = re.compile(r"chains (\d+) of (\d+) ports, at most (\d+) flops")
 CHAIN = re.compile(r"(\w+)\[(\d+)\]\s+(\S+)\s+(\d+) flops\s+(\S+) \.\.\. (\S+)")
 SAMPLE = re.compile(r"SCAN (\d+) (\d+) ([01xzXZ]+)")
 END = re.compile(r"SCAN END (\d+)")
 
 
-class CheckError(Exception):
-    pass
+CheckError = verilog_netlist.NetlistError
 
 
 # cell models
@@ -58,184 +59,41 @@ class Netlist:
         self.path = Path(path)
         self.cell_pins = cell_pins
         self.buffers = buffers
-        self.module = None
-        self.ports = {}
         self.instances = {}
         self.loads = defaultdict(list)
         self.spans = {}
-        self.parse()
+        parsed = verilog_netlist.Netlist(path)
+        self.module = parsed.module
+        self.ports = {name: (direction, *parsed.ranges.get(name, (None, None)))
+                      for name, direction in parsed.ports.items()}
 
-    def tokens(self):
-        text = self.path.read_text(errors="replace")
-        for match in TOKEN.finditer(text):
-            token = match.group()
-            if token.startswith("//") or token.startswith("/*"):
-                continue
-            yield token, match.start(), match.end()
+        for index, (target, source) in enumerate(parsed.assigns):
+            come = self.net(source)
+            name = f"assign {index}"
+            self.instances[name] = ("=", {"A": [come], "X": [target]})
+            if come is not None:
+                self.loads[come].append((name, "A"))
 
-    def parse(self):
-        stream = self.tokens()
-        lookahead = []
+        for cell, name, connections, _, _ in parsed.instances:
+            if cell not in self.cell_pins:
+                raise CheckError(f"{self.path}: cell {cell} has no model")
+            connections = {pin: [self.net(bit) for bit in bits] for pin, bits in connections.items()}
+            if "SCD" in connections:
+                self.spans[name] = parsed.pin_spans[name]["SCD"]
+            directions = self.cell_pins[cell]
+            for pin, nets in connections.items():
+                if pin not in directions:
+                    raise CheckError(f"{self.path}: cell {cell} has no pin {pin} (instance {name})")
+                if directions[pin] == "input":
+                    for net in nets:
+                        if net is not None:
+                            self.loads[net].append((name, pin))
+            self.instances[name] = (cell, connections)
 
-        def take():
-            if lookahead:
-                return lookahead.pop()
-            try:
-                return next(stream)
-            except StopIteration:
-                raise CheckError(f"{self.path}: the netlist ends inside a statement")
-
-        def peek():
-            if not lookahead:
-                try:
-                    lookahead.append(next(stream))
-                except StopIteration:
-                    return None
-            return lookahead[-1][0]
-
-        def expect(text):
-            token = take()
-            if token[0] != text:
-                raise CheckError(f"{self.path}: expected '{text}', found '{token[0]}'")
-            return token
-
-        def skip_statement():
-            depth = 0
-            while True:
-                token = take()[0]
-                if token in "([{":
-                    depth += 1
-                elif token in ")]}":
-                    depth -= 1
-                elif token == ";" and depth == 0:
-                    return
-
-        def number():
-            token = take()[0]
-            if not token.isdigit():
-                raise CheckError(f"{self.path}: expected a number, found '{token}'")
-            return int(token)
-
-        def bits(name):
-            if peek() != "[":
-                return [name]
-            take()
-            high = number()
-            low = high
-            if peek() == ":":
-                take()
-                low = number()
-            expect("]")
-            step = -1 if high >= low else 1
-            return [f"{name}[{index}]" for index in range(high, low + step, step)]
-
-        def expression():
-            if peek() == "{":
-                take()
-                nets = []
-                while True:
-                    nets.extend(expression())
-                    token = take()[0]
-                    if token == "}":
-                        return nets
-                    if token != ",":
-                        raise CheckError(f"{self.path}: unexpected '{token}' in a concatenation")
-            if peek() == ")":
-                return []
-            token = take()[0]
-            if "'" in token or token.isdigit():
-                return [None]
-            return bits(token[1:] if token.startswith("\\") else token)
-
-        assigns = 0
-        while peek() is not None:
-            keyword = take()[0]
-            if keyword == "module":
-                if self.module is not None:
-                    raise CheckError(f"{self.path}: a netlist of more than one module is not supported")
-                self.module = take()[0]
-                skip_statement()
-            elif keyword in ("input", "output", "inout"):
-                while peek() in ("wire", "reg", "logic", "signed"):
-                    take()
-                high = low = None
-                if peek() == "[":
-                    take()
-                    high = number()
-                    expect(":")
-                    low = number()
-                    expect("]")
-                while True:
-                    name = take()[0]
-                    self.ports[name] = (keyword, high, low)
-                    token = take()[0]
-                    if token == ";":
-                        break
-                    if token != ",":
-                        raise CheckError(f"{self.path}: unexpected '{token}' in a port declaration")
-            elif keyword in ("wire", "tri", "supply0", "supply1", "reg", "parameter", "localparam"):
-                skip_statement()
-            elif keyword == "assign":
-                target = expression()
-                expect("=")
-                source = expression()
-                expect(";")
-                for index, (to, come) in enumerate(zip(target, source)):
-                    name = f"assign {assigns}.{index}"
-                    self.instances[name] = ("=", {"A": [come], "X": [to]})
-                    if come is not None:
-                        self.loads[come].append((name, "A"))
-                assigns += 1
-            elif keyword == "endmodule":
-                continue
-            elif keyword == "(" and peek() == "*":
-                while take()[0] != ")":
-                    pass
-            else:
-                self.instance(keyword, take, peek, expect, expression)
-        if self.module is None:
-            raise CheckError(f"{self.path}: no module found")
-
-    def instance(self, cell, take, peek, expect, expression):
-        if cell not in self.cell_pins:
-            raise CheckError(f"{self.path}: cell {cell} has no model")
-        if peek() == "#":
-            take()
-            expect("(")
-            depth = 1
-            while depth:
-                token = take()[0]
-                depth += {"(": 1, ")": -1}.get(token, 0)
-        name = take()[0]
-        name = name[1:] if name.startswith("\\") else name
-        expect("(")
-        connections = {}
-        while peek() != ")":
-            token = take()[0]
-            if token != ".":
-                raise CheckError(f"{self.path}: instance {name} has connections by position")
-            pin = take()[0]
-            opening = expect("(")
-            nets = expression()
-            closing = take()
-            if closing[0] != ")":
-                raise CheckError(f"{self.path}: unexpected '{closing[0]}' at pin {pin} of {name}")
-            if pin == "SCD":
-                self.spans[name] = (opening[2], closing[1])
-            connections[pin] = nets
-            if peek() == ",":
-                take()
-        take()
-        expect(";")
-        directions = self.cell_pins[cell]
-        for pin, nets in connections.items():
-            if pin not in directions:
-                raise CheckError(f"{self.path}: cell {cell} has no pin {pin} (instance {name})")
-            if directions[pin] == "input":
-                for net in nets:
-                    if net is not None:
-                        self.loads[net].append((name, pin))
-        self.instances[name] = (cell, connections)
+    @staticmethod
+    def net(bit):
+        """A net name, or None for a constant bit."""
+        return None if isinstance(bit, tuple) else bit
 
     # queries
 
