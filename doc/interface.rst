@@ -206,8 +206,9 @@ of its clock.
      - per chain
      - scan chain outputs
 
-``din_ready``, ``key_ready``, ``dout_*``, ``alarm``, ``cfg_ack`` and ``cfg_rdata`` are driven
-directly by flip-flops. ``test_mode`` and ``scan_en`` must be 0 in functional operation.
+``din_ready``, ``key_ready``, ``dout_data``, ``alarm``, ``cfg_ack`` and ``cfg_rdata`` are driven
+directly by flip-flops. ``dout_valid``, ``dout_beat`` and ``dout_fault`` come from the flip-flops of
+the two output sequencers through a few gates that combine them, with no path from any input. ``test_mode`` and ``scan_en`` must be 0 in functional operation.
 
 Input port
 ----------
