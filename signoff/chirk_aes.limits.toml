@@ -1,7 +1,7 @@
 # Chirk-AES, the specification's limits
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 200000                 # twice the planned 100,000 at eight lanes
+cells = 165000                 # twice the first synthesis at eight lanes (81,444 cells)
 
 [limits]
 ir_drop_pct = 3                # each rail, static
@@ -124,10 +124,11 @@ figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
 
-# outline
+# outline at 62% utilization of the frozen design: routed cells 1,983,950 um2 and
+# macros 1,074,474 um2 give a core of 4.933 mm2, and the die with its inset 5.03 mm2
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 5050000
 
 [[goal]]
 figure = "die_aspect_ratio"
