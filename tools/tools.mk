@@ -24,3 +24,7 @@ SIM_VERSION := $(shell $(SIM) --version 2>&1 | head -n 1)
 # gate-level simulation, $(1) file list and $(2) top: timing off, every register starts from X
 NETLIST_SIM_THREADS = 2
 netlist_sim = $(SIM_RUN) -nospecify --threads $(NETLIST_SIM_THREADS) --build-threads $(NETLIST_SIM_THREADS) --seed 1 -f $(1) --top $(2)
+
+# gate-level runs of the netlist fault campaign, $(1) file list, $(2) top, $(3) cache folder kept
+# between the runs of one build: one thread, flip-flops and memories start at 0 as in the RTL campaign
+netlist_fault_sim = $(SIM_RUN) -nospecify -initreg 0 --x-initial 0 --threads 1 --build-threads 1 --seed 1 --cache $(3) -f $(1) --top $(2)
