@@ -284,6 +284,22 @@ module chirk_aes_tb;
   int trng_budget;
   int trng_gap;
   bit inputs_still;
+  longint trng_stretch_ps;
+
+  // entropy streams and shares of the mask checks
+  localparam int MASK_WORDS = 90;
+  localparam int MASK_BLOCKS = 40;
+  localparam int MASK_SLOT = 13;
+  logic [31:0] entropy_stream [2][MASK_WORDS];
+  bit stream_on;
+  int stream_select;
+  int stream_next;
+  int stream_flip_word;
+  logic [31:0] stream_flip_mask;
+  blockshares_t fixed_block;
+  keyshares_t fixed_key;
+  bit capture_on;
+  blockshares_t captured [$];
 
   // reset bookkeeping
   int core_resets;
@@ -645,7 +661,8 @@ module chirk_aes_tb;
       trng_clk = 1'b1;
       #((trng_period_ps / 2) / 1000.0);
       trng_clk = 1'b0;
-      #((trng_period_ps - trng_period_ps / 2) / 1000.0);
+      #((trng_period_ps - trng_period_ps / 2 + trng_stretch_ps) / 1000.0);
+      trng_stretch_ps = 0;
     end
   end
 
@@ -772,15 +789,23 @@ module chirk_aes_tb;
       gap = trng_gap > 0 ? trng_gap : (seeded_seen ? 4 : 1);
       if (trng_on && trng_budget != 0 && gap_count >= gap) begin
         trng_valid = 1'b1;
-        trng_data = $urandom;
+        trng_data = stream_on ? stream_word(stream_next) : $urandom;
+        if (stream_on) stream_next++;
         gap_count = 0;
         if (trng_budget > 0) trng_budget--;
       end else begin
         trng_valid = 1'b0;
-        trng_data = $urandom;
+        trng_data = stream_on ? 32'h0 : $urandom;
       end
     end
   end
+
+  function automatic logic [31:0] stream_word(input int n);
+    logic [31:0] w;
+    w = n < MASK_WORDS ? entropy_stream[stream_select][n] : 32'h0;
+    if (n == stream_flip_word) w = w ^ stream_flip_mask;
+    return w;
+  endfunction
 
   // resets, as seen by the models
   always @(negedge core_rst_n) begin
@@ -1059,6 +1084,7 @@ module chirk_aes_tb;
       return;
     end
     blocks_checked++;
+    if (capture_on && outcome[pick] == OUT_DATA) captured.push_back({out_beats[3], out_beats[2], out_beats[1], out_beats[0]});
     if (outcome[pick] == OUT_FAULT) begin
       m_faults++;
       faults_seen++;
@@ -1357,7 +1383,8 @@ module chirk_aes_tb;
   function automatic void expand_din(input din_command_t c);
     blockshares_t shares;
     din_item_t item;
-    shares = c.source < 0 ? block_random() : block_file(c.source);
+    if (c.source == -2) shares = fixed_block;
+    else shares = c.source < 0 ? block_random() : block_file(c.source);
     if (c.flip_beat >= 0) shares = flip_block(shares, c.flip_beat, c.flip_byte, c.flip_bit);
     /*verilator unroll_disable*/
     for (int k = c.first; k < c.first + c.count; k++) begin
@@ -1377,7 +1404,8 @@ module chirk_aes_tb;
     int order [44];
     int j;
     int swap;
-    shares = c.source < 0 ? keyshares_random() : keyshares_file(c.source);
+    if (c.source == -2) shares = fixed_key;
+    else shares = c.source < 0 ? keyshares_random() : keyshares_file(c.source);
     if (c.flip_round >= 0) shares = flip_key(shares, c.flip_round, c.flip_beat, c.flip_byte, c.flip_bit);
     /*verilator unroll_disable*/
     for (int i = 0; i < 44; i++) order[i] = i;
@@ -2678,6 +2706,191 @@ module chirk_aes_tb;
     check_registers("end of the reset sweep");
   endtask
 
+  // trng_clk at seven core periods, its rising edge a third of a core period after core_clk's
+  // a trial is then repeated exactly after each reset, since the two clocks keep one phase
+  task automatic align_trng_clock();
+    longint now_ps;
+    longint new_period_ps;
+    longint base_ps;
+    longint offset_ps;
+    longint target_ps;
+    real now;
+    @(posedge trng_clk);
+    now = $realtime;
+    now_ps = longint'(now * 1000.0);
+    new_period_ps = 7 * core_period_ps;
+    base_ps = now_ps + trng_period_ps / 2 + (new_period_ps - new_period_ps / 2);
+    offset_ps = (base_ps - core_phase_ps) % core_period_ps;
+    target_ps = core_period_ps / 3;
+    trng_stretch_ps = (target_ps - offset_ps + core_period_ps) % core_period_ps;
+    trng_period_ps = new_period_ps;
+    trng_phase_ps = base_ps + trng_stretch_ps;
+    trng_sample_ns = trng_period_ps / 1000.0 - 0.1;
+    @(posedge trng_clk);
+    now = $realtime;
+    now_ps = longint'(now * 1000.0);
+    if (now_ps != trng_phase_ps) fail($sformatf("bench: trng_clk rose at %0d ps, expected %0d ps", now_ps, trng_phase_ps));
+  endtask
+
+  // one block right after seeding and, with both set, one after the first periodic reseed
+  task automatic mask_trial(input int stream, input int flip_word, input int flip_bit, input bit both,
+                            output blockshares_t first, output blockshares_t second, output int seeded_after, output int level);
+    int unsigned start;
+    int taken;
+    logic [31:0] v;
+    wait_until_idle(3000, "before a mask trial");
+    wait_key_idle(1000);
+    trng_on = 1'b0;
+    stream_on = 1'b1;
+    stream_select = stream;
+    stream_flip_word = flip_word;
+    stream_flip_mask = flip_word >= 0 ? 32'h1 << flip_bit : 32'h0;
+    first = '0;
+    second = '0;
+    level = -1;
+
+    // core_rst_n and trng_rst_n, set and released half a core period after core_clk rises
+    @(posedge trng_clk);
+    #(core_period_ps / 6000.0);
+    core_rst_n = 1'b0;
+    trng_rst_n = 1'b0;
+    repeat (4) @(posedge trng_clk);
+    #(core_period_ps / 6000.0);
+    core_rst_n = 1'b1;
+    trng_rst_n = 1'b1;
+    start = cycle;
+    taken = captured.size();
+
+    // key and first block from the first cycles
+    // entropy from the eighth trng_clk edge, once the core's reset has ended in the trng_clk domain as well,
+    // so that word n of the stream is the nth word the FIFO takes
+    push_key_load(MASK_SLOT, -2, 1'b0, 44, start + 4);
+    push_block(MASK_SLOT, -2, start + 1);
+    repeat (7) @(posedge trng_clk);
+    #(1.0);
+    stream_next = 0;
+    trng_gap = 1;
+    trng_budget = MASK_WORDS;
+    trng_on = 1'b1;
+    wait_seeded(3000);
+    seeded_after = int'(seeded_cycle - start);
+    if (both) begin
+      push_block(MASK_SLOT, -2, seeded_cycle + 256 + 16);
+      while (trng_budget != 0) @(core_sampled);
+      wait_cycles(20);
+      reg_read(ADDR_POOL_LEVEL, v);
+      level = int'(v[8:0]);
+      if (cycle >= seeded_cycle + 240) fail("bench: POOL_LEVEL was read after a periodic reseed may have begun");
+    end
+    wait_until_idle(latency_spec + 600, "mask trial");
+    trng_on = 1'b0;
+    if (captured.size() != taken + (both ? 2 : 1)) begin
+      fail($sformatf("a mask trial gave %0d data blocks, expected %0d", captured.size() - taken, both ? 2 : 1));
+      return;
+    end
+    first = captured[taken];
+    if (both) second = captured[taken + 1];
+  endtask
+
+  function automatic int beats_equal(input blockshares_t x, input blockshares_t y);
+    int n;
+    n = 0;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++) if (x[128*k +: 128] === y[128*k +: 128]) n++;
+    return n;
+  endfunction
+
+  task automatic test_masks();
+    blockshares_t base [2];
+    blockshares_t again [2];
+    blockshares_t trial [2];
+    int base_seeded;
+    int base_level;
+    int seeded_after;
+    int level;
+    int head;
+    int word;
+    int ones;
+    int first_block;
+    int picked;
+
+    // one block and key with fixed shares, so that only the design's masks move the output shares
+    picked = 5;
+    fixed_block = block_file(picked);
+    fixed_key = keyshares_file(int'(kat_keyidx[picked]));
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 2; s++)
+      for (int n = 0; n < MASK_WORDS; n++) entropy_stream[s][n] = $urandom;
+    inputs_still = 1'b1;
+    capture_on = 1'b1;
+    wait_until_idle(3000, "before the mask checks");
+    wait_key_idle(1000);
+    align_trng_clock();
+
+    // the same stream twice
+    mask_trial(0, -1, 0, 1'b1, base[0], base[1], base_seeded, base_level);
+    mask_trial(0, -1, 0, 1'b1, again[0], again[1], seeded_after, level);
+    if (seeded_after != base_seeded) fail($sformatf("same entropy after a reset: seeded after %0d cycles, first time %0d", seeded_after, base_seeded));
+    if (level != base_level) fail($sformatf("same entropy after a reset: POOL_LEVEL %0d, first time %0d", level, base_level));
+    if (again[0] !== base[0] || again[1] !== base[1]) fail("same entropy after a reset gave other output shares");
+    if (base_level < 4 || base_level >= MASK_WORDS) begin
+      fail($sformatf("bench: %0d of %0d words left in the pool after seeding", base_level, MASK_WORDS));
+      base_level = 4;
+    end
+    head = MASK_WORDS - base_level;
+    note($sformatf("seeded %0d cycles after reset, words %0d to %0d left in the pool", base_seeded, head, MASK_WORDS - 1));
+
+    // another stream
+    mask_trial(1, -1, 0, 1'b1, trial[0], trial[1], seeded_after, level);
+    /*verilator unroll_disable*/
+    for (int b = 0; b < 2; b++)
+      if (beats_equal(trial[b], base[b]) != 0) fail($sformatf("block %0d: %0d share beats equal under two entropy streams", b, beats_equal(trial[b], base[b])));
+
+    // the pool word of the first periodic reseed, and the last word, which no reseed reaches before the second block ends
+    mask_trial(0, head, 9, 1'b1, trial[0], trial[1], seeded_after, level);
+    if (trial[0] !== base[0]) fail($sformatf("pool word %0d changed the shares of the block before its reseed", head));
+    if (trial[1] === base[1]) fail($sformatf("pool word %0d left the shares of the block after its reseed unchanged", head));
+    mask_trial(0, MASK_WORDS - 1, 22, 1'b1, trial[0], trial[1], seeded_after, level);
+    if (trial[0] !== base[0] || trial[1] !== base[1]) fail($sformatf("pool word %0d, not yet reseeded, changed the shares", MASK_WORDS - 1));
+
+    // one bit of a seeding word, each bit position once over eight words at every FIFO position
+    // the diagonal starts at word 15, so that FIFO position p takes bits p + 1, p + 9, p + 17 and p + 25
+    /*verilator unroll_disable*/
+    for (int b = 0; b < 32; b++) begin
+      word = 8 + (b + 7) % 8;
+      mask_trial(0, word, b, 1'b0, trial[0], trial[1], seeded_after, level);
+      if (seeded_after != base_seeded) fail($sformatf("word %0d bit %0d: seeded after %0d cycles, not %0d", word, b, seeded_after, base_seeded));
+      if (trial[0] === base[0]) fail($sformatf("flipping bit %0d of seeding word %0d left the shares unchanged", b, word));
+    end
+
+    // balance of every share bit over a stream of the same block
+    stream_on = 1'b0;
+    trng_gap = 0;
+    trng_budget = -1;
+    trng_on = 1'b1;
+    first_block = captured.size();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < MASK_BLOCKS; i++) push_block(MASK_SLOT, -2, 0);
+    wait_until_idle(MASK_BLOCKS * (interval_spec + 20) + 500, "stream of one block");
+    if (captured.size() != first_block + MASK_BLOCKS) fail($sformatf("%0d of %0d blocks of the balance stream came out as data", captured.size() - first_block, MASK_BLOCKS));
+    else begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 512; i++) begin
+        ones = 0;
+        /*verilator unroll_disable*/
+        for (int j = 0; j < MASK_BLOCKS; j++) ones += int'(captured[first_block + j][i]);
+        if (ones < 5 || ones > MASK_BLOCKS - 5) fail($sformatf("share bit %0d of beat %0d is 1 in %0d of %0d blocks", i % 128, i / 128, ones, MASK_BLOCKS));
+      end
+      /*verilator unroll_disable*/
+      for (int i = 0; i < MASK_BLOCKS; i++)
+        for (int j = i + 1; j < MASK_BLOCKS; j++)
+          if (beats_equal(captured[first_block + i], captured[first_block + j]) != 0) fail($sformatf("blocks %0d and %0d of the balance stream share a beat", i, j));
+    end
+    capture_on = 1'b0;
+    inputs_still = 1'b0;
+    check_registers("end of the mask checks");
+  endtask
+
   // main
   initial begin : main
     errors = 0;
@@ -2691,6 +2904,13 @@ module chirk_aes_tb;
     trng_budget = -1;
     trng_gap = 0;
     inputs_still = 1'b0;
+    trng_stretch_ps = 0;
+    stream_on = 1'b0;
+    stream_select = 0;
+    stream_next = 0;
+    stream_flip_word = -1;
+    stream_flip_mask = '0;
+    capture_on = 1'b0;
     core_resets = 0;
     core_releases = 0;
     cfg_resets = 0;
@@ -2765,7 +2985,7 @@ module chirk_aes_tb;
     trng_drive_ns = 3.0;
     trng_sample_ns = trng_period_ps / 1000.0 - 0.1;
     align_tolerance_ps = longint'(core_drive_ns * 500.0);
-    watchdog_ns = test_name == "overrun" ? 1600000.0 : 150000.0;
+    watchdog_ns = test_name == "overrun" ? 1600000.0 : (test_name == "seeding" ? 500000.0 : 150000.0);
     config_done = 1'b1;
 
     build_sbox();
@@ -2793,7 +3013,10 @@ module chirk_aes_tb;
         bring_up(1'b1);
         test_fault();
       end
-      "seeding": test_seeding();
+      "seeding": begin
+        test_seeding();
+        test_masks();
+      end
       "resets": begin
         bring_up(1'b1);
         test_resets();
