@@ -33,8 +33,12 @@ run that covers it. A row whose cover is marked *planned* has no test in the rep
        every control register (``make fault-campaign``). Run 4 found 36 of 6741 runs wrong without
        ``dout_fault``, because the output stage, the check's valid bit and the key store's slot bits
        existed once and one sequencer copy could capture a second time alone. These now exist once
-       for each copy or need both copies, and run 9 gives 0 of 7455. Open: 16 runs hang until a
-       reset (input buffer read state, one key store write slot bit).
+       for each copy or need both copies, and run 9 gives 0 of 7455. Because run 9 still had 16
+       runs that hung until a reset (input buffer read state, one key store write slot bit) and 10
+       flips of the sequencer's faulted mark that zeroed a correct block without ``alarm``, the
+       input framing, the key beat's slot number and the faulted marks are now held for each copy
+       and compared, and round key 0 is read on a fixed step count from the slot lookup. The
+       campaign on this change is not yet recorded in a run.
    * - DR-3
      - After reset the keystream generators start from a known state, so the first block's masks
        are known.

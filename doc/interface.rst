@@ -206,9 +206,10 @@ of its clock.
      - per chain
      - scan chain outputs
 
-``din_ready``, ``key_ready``, ``dout_data``, ``alarm``, ``cfg_ack`` and ``cfg_rdata`` are driven
-directly by flip-flops. ``dout_valid``, ``dout_beat`` and ``dout_fault`` come from the flip-flops of
-the two output sequencers through a few gates that combine them, with no path from any input. ``test_mode`` and ``scan_en`` must be 0 in functional operation.
+``key_ready``, ``dout_data``, ``alarm``, ``cfg_ack`` and ``cfg_rdata`` are driven directly by
+flip-flops. ``din_ready`` is the AND of two flip-flops, one for each copy of the input framing.
+``dout_valid``, ``dout_beat`` and ``dout_fault`` come from the flip-flops of the two output
+sequencers through a few gates that combine them. None of these outputs has a path from any input. ``test_mode`` and ``scan_en`` must be 0 in functional operation.
 
 Input port
 ----------
@@ -287,6 +288,34 @@ bytes of all four beats are sent as zero, ``dout_fault`` is set and ``alarm`` ri
 inconsistent codeword in an input block or in a round key therefore gives a faulted result, since
 the check runs on the result. A disagreement between the two copies of the control also raises
 ``alarm``, and the block in flight is then faulted or the mismatch is caught by the check.
+
+.. list-table:: Causes of ``alarm``
+   :header-rows: 1
+
+   * - unit
+     - cause
+   * - output check
+     - a result byte of a block with a key fails its code, or one output sequencer captures alone
+   * - output sequencers
+     - their beat, valid, sending or faulted copies differ
+   * - sequencer
+     - the copies of its counters, issue, read, state and capture controls, or of the faulted marks
+       of its two slots differ
+   * - lanes
+     - the tags or load controls of a lane's two halves differ
+   * - key store
+     - the valid or loading copies of a slot differ, both sets read in one cycle, or the two copies
+       of the slot number of a held key beat differ
+   * - input port
+     - the copies of the expected beat, of ``din_ready``, of the slot lookup's wait flag or of the
+       round key 0 read step differ
+
+A key beat whose two slot numbers differ is dropped, and the loads of both slots it names end as on
+KEY_CANCEL, so that a block waiting for either slot is answered as a block with no key. The input
+port takes a beat only when both copies of ``din_ready`` are high, and takes it as the next beat
+when either copy of the expected beat agrees, so an upset of one copy neither drops a beat nor takes
+the last beat outside its window. Round key 0 is read for a block in a fixed number of cycles from
+its slot lookup, so that a block with three beats taken always comes to offer its last beat.
 
 ``alarm`` stays high until ALARM_CLEAR is written, and the clear takes effect only when no new fault
 arrives in the same cycle. FAULT_COUNT counts faulted blocks and control mismatches, saturating at

@@ -275,8 +275,34 @@ read and are all there by phase R-2. Set A's and set B's reads have their own ba
 return path.
 
 The key port's write register takes a beat whenever it is empty and writes its two words in cycles in
-which the scheduled reads do not use that bank. Round key 0 is read from bank 0 by the input buffer,
-which is the only reader of bank 0.
+which the scheduled reads do not use that bank. The beat's slot number is held twice, and a beat
+whose copies differ is dropped and ends the loads of both slots it names, as KEY_CANCEL does.
+
+Round key 0 is read from bank 0 by the input buffer, which is the only reader of bank 0. The reads
+of a block follow a step counter that starts when the block's slot lookup finds the slot valid, one
+counter for each set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle after the lookup
+     - set A
+     - set B
+   * - 1 to 4
+     - reads words 0 to 3
+     -
+   * - 5 to 8
+     - adds words 0 to 3
+     - reads words 4 to 7
+   * - 9 to 12
+     -
+     - adds words 4 to 7
+   * - 13
+     - key complete
+     - key complete
+
+Each word is added into its buffer half four cycles after its read, and the counter stops at the
+last step, so a block always becomes ready for its last beat 13 cycles after its lookup.
 
 Each slot has a valid bit and a loading bit, held twice, one copy for each set's lookup in the input
 buffer, and compared every cycle. Each block in flight (in the input buffer or in a slot) carries an
@@ -307,8 +333,31 @@ Checker and alarm
 
 The output buffer holds the result block with both sides of the consistency test of each byte. In
 the next cycle every byte is compared, and a mismatch anywhere zeroes the block, sets ``dout_fault``
-and sets ``alarm``. The sequencer's counters are kept twice, one copy for each set, and compared
-every cycle, and the lanes compare their tags. A mismatch raises ``alarm`` in the same way.
+and sets ``alarm``. The control state below is kept twice, one copy for each set, and compared
+every cycle into a registered mismatch flag of its unit. Any mismatch flag raises ``alarm`` in the
+same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - compared copies
+   * - sequencer
+     - counters, issue, read, state and capture controls, and each slot's faulted mark
+   * - lane
+     - pipeline tags and load controls
+   * - key store
+     - slot valid and loading bits, and the held key beat's slot number, and a read by both sets
+       in one cycle
+   * - input buffer
+     - expected beat, ``din_ready``, lookup wait flag and round key 0 read step
+   * - output
+     - the two output sequencers
+
+A sequencer mismatch also marks the blocks in both slots as faulted, and a load clears the mark of
+its slot. The input buffer takes a beat only when both copies of ``din_ready`` are high, and takes
+it in order when it is the next beat of either copy of the expected beat, so one upset copy neither
+drops a beat nor takes the last beat outside its window.
 
 Set A's half of the buffer and the side a0 ^ b0 are clocked by copy A's capture and load only when
 copy B captures in the same cycle, and set B's half and the other side the other way round. A

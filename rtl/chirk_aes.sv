@@ -134,6 +134,7 @@ module chirk_aes #(
   logic [511:0]            buf_data;
   logic                    framing_event;
   logic                    nokey_event;
+  logic                    input_mismatch;
   logic [63:0]             rd_data_a;
   logic [63:0]             rd_data_b;
   logic [31:0]             slot_valid_bits;
@@ -293,6 +294,7 @@ module chirk_aes #(
     .sequencer_mismatch (sequencer_mismatch),
     .lane_mismatch      (|lane_mismatch),
     .keystore_mismatch  (keystore_mismatch),
+    .input_mismatch     (input_mismatch),
     .alarm_clear        (alarm_clear),
     .block_valid_a      (block_valid_a),
     .block_valid_b      (block_valid_b),
@@ -354,7 +356,8 @@ module chirk_aes #(
     .last_taken    (last_taken),
     .buf_data      (buf_data),
     .framing_event (framing_event),
-    .nokey_event   (nokey_event)
+    .nokey_event   (nokey_event),
+    .mismatch      (input_mismatch)
   );
 
   chirk_keystore u_keystore (

@@ -17,6 +17,7 @@ module chirk_check (
   input  logic sequencer_mismatch,
   input  logic lane_mismatch,
   input  logic keystore_mismatch,
+  input  logic input_mismatch,
   input  logic alarm_clear,
 
   // to the output sequencers, in the cycle after the capture
@@ -69,7 +70,8 @@ module chirk_check (
 
   // A capture by one copy alone raises the alarm, and so does a code error of a keyed block.
   assign block_alarm = split_q | ((valid_q_a | valid_q_b) & code_error & ~nokey_q_a & ~nokey_q_b);
-  assign control_mismatch = sequencer_mismatch | lane_mismatch | keystore_mismatch | output_mismatch;
+  assign control_mismatch = sequencer_mismatch | lane_mismatch | keystore_mismatch | input_mismatch
+                          | output_mismatch;
   assign new_fault = block_alarm | control_mismatch;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -31,20 +31,29 @@ module chirk_din (
   output logic         last_taken,
   output logic [511:0] buf_data,
   output logic         framing_event,
-  output logic         nokey_event
+  output logic         nokey_event,
+  output logic         mismatch
 );
 
-  // framing
+  // framing, with the expected beat and din_ready held once for each set
   logic       take;
   logic       take_first;
   logic       take_next;
   logic [3:0] take_beat;
-  logic [1:0] expected;
-  logic [1:0] expected_next;
+  logic [1:0] expected_a;
+  logic [1:0] expected_b;
+  logic [1:0] expected_next_a;
+  logic [1:0] expected_next_b;
+  logic       din_ready_a;
+  logic       din_ready_b;
 
+  // A beat is taken only when both copies are ready, and it is in order when it is the next beat
+  // of either copy, so that an upset of one copy neither takes a last beat outside its window nor
+  // drops a beat of the block.
+  assign din_ready = din_ready_a & din_ready_b;
   assign take = din_valid & din_ready;
   assign take_first = take & (din_beat == 2'd0);
-  assign take_next = take & (din_beat != 2'd0) & (din_beat == expected);
+  assign take_next = take & (din_beat != 2'd0) & ((din_beat == expected_a) | (din_beat == expected_b));
 
   always_comb begin
     take_beat[0] = take_first;
@@ -55,13 +64,20 @@ module chirk_din (
 
   always_comb begin
     if (take_first) begin
-      expected_next = 2'd1;
+      expected_next_a = 2'd1;
+      expected_next_b = 2'd1;
     end else if (take_next) begin
-      expected_next = expected + 2'd1;
+      expected_next_a = din_beat + 2'd1;
+      expected_next_b = din_beat + 2'd1;
     end else begin
-      expected_next = expected;
+      expected_next_a = expected_a;
+      expected_next_b = expected_b;
     end
   end
+
+  // A block whose key-0 step counters end apart is answered as a block with no key, so that an
+  // upset that stops one counter neither holds the block nor lets it run with a partial key.
+  logic fetch_split;
 
   // slot lookup, set A copy
   logic [4:0] tag_a;
@@ -84,7 +100,7 @@ module chirk_din (
       nokey_a <= 1'b0;
     end else begin
       wait_a <= wait_a & ~bind_a & ~refuse_a;
-      nokey_a <= nokey_a | refuse_a;
+      nokey_a <= nokey_a | refuse_a | fetch_split;
     end
   end
 
@@ -109,85 +125,53 @@ module chirk_din (
       nokey_b <= 1'b0;
     end else begin
       wait_b <= wait_b & ~bind_b & ~refuse_b;
-      nokey_b <= nokey_b | refuse_b;
+      nokey_b <= nokey_b | refuse_b | fetch_split;
     end
   end
 
   assign query_tag_a = tag_a;
   assign query_tag_b = tag_b;
 
-  // key-0 reads, words 0 to 3 for set A then 4 to 7 for set B
-  logic       run_a;
-  logic [1:0] count_a;
-  logic       run_b;
-  logic [2:0] count_b;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      run_a <= 1'b0;
-      count_a <= '0;
-      run_b <= 1'b0;
-      count_b <= '0;
-    end else if (take_first) begin
-      run_a <= 1'b0;
-      run_b <= 1'b0;
-    end else begin
-      if (bind_a) begin
-        run_a <= 1'b1;
-        count_a <= '0;
-      end else if (run_a) begin
-        run_a <= count_a != 2'd3;
-        count_a <= count_a + 2'd1;
-      end
-      if (bind_b) begin
-        run_b <= 1'b1;
-        count_b <= '0;
-      end else if (run_b) begin
-        run_b <= count_b != 3'd7;
-        count_b <= count_b + 3'd1;
-      end
-    end
-  end
-
-  assign k0_req_a = run_a;
-  assign k0_addr_a = {tag_a, 1'b0, count_a};
-  assign k0_req_b = run_b & count_b[2];
-  assign k0_addr_b = {tag_b, 1'b1, count_b[1:0]};
-
-  // returns, four cycles after each request
-  logic [3:0] return_a;
-  logic [3:0] return_b;
-  logic [2:0] word_a;
-  logic [2:0] word_b;
+  // Key-0 reads follow a fixed schedule from the bind, one step counter a set: set A reads
+  // words 0 to 3 in steps 4 to 7, set B words 4 to 7 in steps 8 to 11, each word is added four
+  // steps after its read, and the key is complete at step 16, which the counter holds.
+  logic [4:0] fetch_a;
+  logic [4:0] fetch_b;
   logic       apply_a;
   logic       apply_b;
+  logic       fetched_a;
+  logic       fetched_b;
 
-  assign apply_a = return_a[3];
-  assign apply_b = return_b[3];
-
-  // a new block drops the reads still in flight for the old one
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      return_a <= '0;
-      return_b <= '0;
-      word_a <= '0;
-      word_b <= '0;
+      fetch_a <= '0;
+      fetch_b <= '0;
     end else if (take_first) begin
-      return_a <= '0;
-      return_b <= '0;
-      word_a <= '0;
-      word_b <= '0;
+      fetch_a <= '0;
+      fetch_b <= '0;
     end else begin
-      return_a <= {return_a[2:0], k0_req_a};
-      return_b <= {return_b[2:0], k0_req_b};
-      if (apply_a) begin
-        word_a <= word_a + 3'd1;
+      if (bind_a) begin
+        fetch_a <= 5'd4;
+      end else if ((fetch_a != 5'd0) & ~fetch_a[4]) begin
+        fetch_a <= fetch_a + 5'd1;
       end
-      if (apply_b) begin
-        word_b <= word_b + 3'd1;
+      if (bind_b) begin
+        fetch_b <= 5'd4;
+      end else if ((fetch_b != 5'd0) & ~fetch_b[4]) begin
+        fetch_b <= fetch_b + 5'd1;
       end
     end
   end
+
+  assign k0_req_a = fetch_a[4:2] == 3'b001;
+  assign k0_addr_a = {tag_a, 1'b0, fetch_a[1:0]};
+  assign k0_req_b = fetch_b[4:2] == 3'b010;
+  assign k0_addr_b = {tag_b, 1'b1, fetch_b[1:0]};
+  assign apply_a = fetch_a[4:2] == 3'b010;
+  assign apply_b = fetch_b[4:2] == 3'b011;
+  assign fetched_a = fetch_a[4];
+  assign fetched_b = fetch_b[4];
+  assign fetch_split = fetched_a ^ fetched_b;
 
   // buffer, each half accumulates its beat and its key word in either order
   logic [3:0][1:0]        key_half;
@@ -199,8 +183,8 @@ module chirk_din (
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       for (int h = 0; h < 2; h++) begin
-        key_half[k][h] = apply_a & (word_a[1:0] == 2'(2 * k + h));
-        key_half[k + 2][h] = apply_b & (word_b[1:0] == 2'(2 * k + h));
+        key_half[k][h] = apply_a & (fetch_a[1:0] == 2'(2 * k + h));
+        key_half[k + 2][h] = apply_b & (fetch_b[1:0] == 2'(2 * k + h));
         key_word[k][h] = k0_data_a;
         key_word[k + 2][h] = k0_data_b;
       end
@@ -238,23 +222,29 @@ module chirk_din (
   // block state and port
   logic ready_a;
   logic ready_b;
+  logic last_due;
 
-  assign ready_a = nokey_a | word_a[2];
-  assign ready_b = nokey_b | word_b[2];
+  assign ready_a = nokey_a | fetched_a;
+  assign ready_b = nokey_b | fetched_b;
+  assign last_due = (expected_a == 2'd3) | (expected_b == 2'd3);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      expected <= '0;
-      din_ready <= 1'b0;
+      expected_a <= '0;
+      expected_b <= '0;
+      din_ready_a <= 1'b0;
+      din_ready_b <= 1'b0;
       blk_pending <= 1'b0;
       bound <= 1'b0;
       last_taken <= 1'b0;
       framing_event <= 1'b0;
       nokey_event <= 1'b0;
     end else begin
-      expected <= expected_next;
-      din_ready <= seeded & ((expected_next != 2'd3) | (last_window & blk_pending));
-      blk_pending <= (expected == 2'd3) & ~take_first & ~take_beat[3] & ready_a & ready_b;
+      expected_a <= expected_next_a;
+      expected_b <= expected_next_b;
+      din_ready_a <= seeded & ((expected_next_a != 2'd3) | (last_window & blk_pending));
+      din_ready_b <= seeded & ((expected_next_b != 2'd3) | (last_window & blk_pending));
+      blk_pending <= last_due & ~take_first & ~take_beat[3] & ready_a & ready_b;
       if (take_first | last_taken) begin
         bound <= 1'b0;
       end else if (bind_a) begin
@@ -263,6 +253,16 @@ module chirk_din (
       last_taken <= take_beat[3];
       framing_event <= take & ~take_first & ~take_next;
       nokey_event <= refuse_a & ~take_first;
+    end
+  end
+
+  // copy comparison
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mismatch <= 1'b0;
+    end else begin
+      mismatch <= (expected_a != expected_b) | (din_ready_a != din_ready_b)
+                | (wait_a != wait_b) | (fetch_a != fetch_b);
     end
   end
 

@@ -45,7 +45,8 @@ module chirk_keystore (
   logic         key_take;
   logic         write_clk;
   logic [127:0] write_key;
-  logic [4:0]   write_slot;
+  logic [4:0]   write_slot_a;
+  logic [4:0]   write_slot_b;
   logic [3:0]   write_round;
   logic [1:0]   write_beat;
   logic         write_full;
@@ -62,7 +63,8 @@ module chirk_keystore (
 
   always_ff @(posedge write_clk) begin
     write_key <= key_data;
-    write_slot <= key_slot;
+    write_slot_a <= key_slot;
+    write_slot_b <= key_slot;
     write_round <= key_round;
     write_beat <= key_beat;
   end
@@ -73,7 +75,9 @@ module chirk_keystore (
   logic [SLOTS-1:0] slot_valid_b;
   logic [SLOTS-1:0] slot_loading_b;
   logic [SLOTS-1:0] write_slot_select;
+  logic [SLOTS-1:0] write_slot_select_b;
   logic [SLOTS-1:0] cancel_select;
+  logic [SLOTS-1:0] slot_abort;
   logic [SLOTS-1:0] slot_start;
   logic [SLOTS-1:0] slot_finish;
 
@@ -86,7 +90,8 @@ module chirk_keystore (
 
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
-      write_slot_select[k] = write_slot == 5'(k);
+      write_slot_select[k] = write_slot_a == 5'(k);
+      write_slot_select_b[k] = write_slot_b == 5'(k);
       cancel_select[k] = cancel_valid & (cancel_slot == 5'(k));
     end
   end
@@ -110,6 +115,7 @@ module chirk_keystore (
 
   // write decision
   logic load_start;
+  logic slot_differ;
   logic beat_legal;
   logic cancel_hit;
   logic bound_hit;
@@ -122,23 +128,24 @@ module chirk_keystore (
   logic write_full_next;
 
   assign load_start = (write_round == 4'd0) & (write_beat == 2'd0);
+  assign slot_differ = write_slot_a != write_slot_b;
   // Either copy keeps a load going and both must agree that a slot is valid to stop its writes,
   // so that an upset of one copy neither ends a load early nor cuts it short.
   assign beat_legal = (write_round < 4'(BANKS))
-                    & (load_start | slot_loading_a[write_slot] | slot_loading_b[write_slot]);
-  assign cancel_hit = cancel_valid & (cancel_slot == write_slot);
+                    & (load_start | slot_loading_a[write_slot_a] | slot_loading_b[write_slot_a]);
+  assign cancel_hit = cancel_valid & (cancel_slot == write_slot_a);
 
   always_comb begin
     bound_hit = 1'b0;
     for (int e = 0; e < 3; e++) begin
-      bound_hit = bound_hit | (bound_valid[e] & (bound_tag[5*e +: 5] == write_slot));
+      bound_hit = bound_hit | (bound_valid[e] & (bound_tag[5*e +: 5] == write_slot_a));
     end
   end
 
   // A valid slot can still bind a block in this cycle, so a load beat waits until the slot
   // is no longer valid and any block that bound to it is seen on bound_valid.
-  assign beat_drop = write_full & (~beat_legal | cancel_hit);
-  assign write_allowed = write_full & ~beat_drop & ~(slot_valid_a[write_slot] & slot_valid_b[write_slot])
+  assign beat_drop = write_full & (~beat_legal | cancel_hit | slot_differ);
+  assign write_allowed = write_full & ~beat_drop & ~(slot_valid_a[write_slot_a] & slot_valid_b[write_slot_a])
                        & ~bound_hit;
 
   // reads win, and each bank decides against its own reads to keep the broadcast short
@@ -148,8 +155,12 @@ module chirk_keystore (
   assign load_finish = write_done & (write_round == 4'd10) & (write_beat == 2'd3);
   assign write_full_next = key_take | (write_full & ~beat_drop & ~write_done);
 
-  assign slot_start = {SLOTS{write_full & load_start}} & write_slot_select;
+  // A beat whose two slot copies differ is dropped, and the loads of both slots that it names
+  // end as if cancelled, so that a block waiting for either slot is answered without a key
+  // rather than waiting for a load that can no longer finish.
+  assign slot_start = {SLOTS{write_full & load_start & ~slot_differ}} & write_slot_select;
   assign slot_finish = {SLOTS{load_finish}} & write_slot_select;
+  assign slot_abort = {SLOTS{write_full & slot_differ}} & (write_slot_select | write_slot_select_b);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -172,10 +183,10 @@ module chirk_keystore (
       end
       keyseq_event <= write_full & ~beat_legal;
       slot_valid_a <= slot_finish | (slot_valid_a & ~slot_start);
-      slot_loading_a <= ~slot_finish & ~cancel_select & (slot_start | slot_loading_a);
+      slot_loading_a <= ~slot_finish & ~cancel_select & ~slot_abort & (slot_start | slot_loading_a);
       slot_valid_b <= slot_finish | (slot_valid_b & ~slot_start);
-      slot_loading_b <= ~slot_finish & ~cancel_select & (slot_start | slot_loading_b);
-      mismatch <= (rd_req_a & rd_req_b) | (k0_req_a & k0_req_b)
+      slot_loading_b <= ~slot_finish & ~cancel_select & ~slot_abort & (slot_start | slot_loading_b);
+      mismatch <= (rd_req_a & rd_req_b) | (k0_req_a & k0_req_b) | (write_full & slot_differ)
                 | (slot_valid_a != slot_valid_b) | (slot_loading_a != slot_loading_b);
     end
   end
@@ -185,7 +196,7 @@ module chirk_keystore (
   logic [63:0]            write_word;
   logic [BANKS-1:0][63:0] bank_data;
 
-  assign write_addr = {write_slot, write_beat, write_upper};
+  assign write_addr = {write_slot_a, write_beat, write_upper};
   assign write_word = write_upper ? write_key[127:64] : write_key[63:0];
 
   for (genvar b = 0; b < BANKS; b++) begin : u_bank

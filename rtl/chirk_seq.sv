@@ -95,7 +95,8 @@ module chirk_seq #(
   logic            mix_slot_b;
 
   logic            copies_differ;
-  logic [1:0]      faulted;
+  logic [1:0]      faulted_a;
+  logic [1:0]      faulted_b;
 
   // set A copy
   chirk_seq_control #(
@@ -212,24 +213,29 @@ module chirk_seq #(
                        | (sbox_slot_a != sbox_slot_b)
                        | (mix_slot_a != mix_slot_b)
                        | (mix_select_a != mix_select_b)
-                       | (capture_a != capture_b);
+                       | (capture_a != capture_b)
+                       | (faulted_a != faulted_b);
 
-  // A mismatch marks the blocks of both slots, and a load clears the mark of its slot.
+  // A mismatch marks the blocks of both slots, and a load clears the mark of its slot. The marks
+  // are held once for each copy and compared, so that a flipped mark raises the alarm too.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mismatch <= 1'b0;
-      faulted <= '0;
+      faulted_a <= '0;
+      faulted_b <= '0;
     end else begin
       mismatch <= copies_differ;
-      faulted[0] <= (faulted[0] & ~load_a[0]) | mismatch;
-      faulted[1] <= (faulted[1] & ~load_a[1]) | mismatch;
+      for (int s = 0; s < 2; s++) begin
+        faulted_a[s] <= (faulted_a[s] & ~load_a[s]) | mismatch;
+        faulted_b[s] <= (faulted_b[s] & ~load_b[s]) | mismatch;
+      end
     end
   end
 
   // flags of the slot that leaves
   assign capture_nokey = nokey_a[mix_slot_a] | nokey_b[mix_slot_b];
-  assign capture_faulted_a = faulted[mix_slot_a] | mismatch;
-  assign capture_faulted_b = faulted[mix_slot_b] | mismatch;
+  assign capture_faulted_a = faulted_a[mix_slot_a] | mismatch;
+  assign capture_faulted_b = faulted_b[mix_slot_b] | mismatch;
 
   // slot entries of the key store binding, held through the load cycle
   assign bound_valid[0] = (busy_a[0] & bound_a[0]) | (load_a[0] & blk_bound);

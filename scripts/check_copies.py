@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Check that a netlist still holds both share sets' copies of the control.
 
-Without a fault the set A and set B copies of the sequencer's control, the lanes' and the input
-port's tags, the state's halves and their clock gates always hold equal values, so a synthesis or
-layout step could merge them and leave one copy driving both sets. For every register and clock
-gate of set A this check finds its set B twin by name and fails where the twin is missing, and it
-fails where a mismatch register's input is tied to a constant.
+Without a fault the set A and set B copies of the sequencer's control and faulted marks, the lanes'
+tags, the input port's tags, framing and key-0 read steps, the key store's slot bits, the state's
+halves and their clock gates always hold equal values, so a synthesis or layout step could merge
+them and leave one copy driving both sets. For every register and clock gate of set A this check
+finds its set B twin by name and fails where the twin is missing, and it fails where a mismatch
+register's input is tied to a constant.
 """
 
 import argparse
@@ -21,16 +22,18 @@ PAIRS = [
     (r"u_seq\.u_control_a\.", "u_seq.u_control_b."),
     (r"(u_lane\[\d+\]\.u_lane\.tag)_a", r"\1_b"),
     (r"(u_lane\[\d+\]\.u_lane\.u_gate)_a", r"\1_b"),
-    (r"u_din\.tag_a", "u_din.tag_b"),
+    (r"u_din\.(tag|wait|expected|din_ready|fetch)_a", r"u_din.\1_b"),
+    (r"u_seq\.faulted_a", "u_seq.faulted_b"),
     (r"u_state\.u_set\[0\]\.", "u_state.u_set[1]."),
     (r"u_dout\.u_buffer_a_gate", "u_dout.u_buffer_b_gate"),
     (r"u_dout\.u_copy\[0\]\.", "u_dout.u_copy[1]."),
     (r"u_check\.(valid_q|nokey_q|faulted_q)_a", r"u_check.\1_b"),
-    (r"u_keystore\.(slot_valid|slot_loading)_a", r"u_keystore.\1_b"),
+    (r"u_keystore\.(slot_valid|slot_loading|write_slot)_a", r"u_keystore.\1_b"),
 ]
 
 # registers that compare the copies
-COMPARATORS = [r"u_lane\[\d+\]\.u_lane\.mismatch", r"u_check\.control_q", r"u_keystore\.mismatch"]
+COMPARATORS = [r"u_lane\[\d+\]\.u_lane\.mismatch", r"u_check\.control_q", r"u_keystore\.mismatch",
+               r"u_seq\.mismatch", r"u_din\.mismatch"]
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(")
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
