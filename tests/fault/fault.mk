@@ -20,3 +20,26 @@ fault-targets-selftest:
 	cp rtl/*.sv $(FAULT_CHANGED)/
 	sed -i 's/\bwindow_delay\b/window_hold/g' $(FAULT_CHANGED)/chirk_seq_control.sv
 	! $(PYTHON) scripts/fault_targets.py --rtl $(FAULT_CHANGED)
+
+# the same faults in the final netlist: every flip-flop and clock gate of both control copies
+FAULT_NETLIST ?= build/layout/6_final.v
+FAULT_NETLIST_BUILD ?= build/fault_netlist
+FAULT_NETLIST_THREADS ?= 2
+FAULT_NETLIST_OPTIONS ?=
+FAULT_NETLIST_COMMAND = $(PYTHON) scripts/fault_netlist.py --netlist $(FAULT_NETLIST) --models $(NETLIST_SIM_MODELS) \
+                        --simulator "$(call netlist_fault_sim,{files},{top},{cache})" --threads $(FAULT_NETLIST_THREADS)
+FAULT_NETLIST_TOOL_CHECK = @test -n '$(value netlist_fault_sim)' || \
+                           { echo "netlist fault campaign: FAIL, tools/tools.mk defines no netlist_fault_sim"; exit 1; }
+
+.PHONY: fault-campaign-netlist fault-campaign-netlist-selftest
+
+# the RTL campaign's results, where present, are set beside each run's class
+fault-campaign-netlist: $(FAULT_NETLIST)
+	$(FAULT_NETLIST_TOOL_CHECK)
+	$(FAULT_NETLIST_COMMAND) --build $(FAULT_NETLIST_BUILD) $(FAULT_NETLIST_OPTIONS) $(if $(wildcard $(FAULT_BUILD)/results.tsv),--compare $(FAULT_BUILD)/results.tsv)
+
+# A copy of the netlist has dout_fault tied low. Both copies' busy bits, flipped in round 5, are
+# detected in the netlist, so the self-test passes only when the campaign judges such runs FAIL.
+fault-campaign-netlist-selftest: $(FAULT_NETLIST)
+	$(FAULT_NETLIST_TOOL_CHECK)
+	$(FAULT_NETLIST_COMMAND) --build $(FAULT_NETLIST_BUILD) --selftest --only 'u_seq\.u_control_[ab]\.busy$$' --points r5p9
