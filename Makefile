@@ -155,7 +155,8 @@ CI_DIR = $(BUILD)/ci
 
 TESTS = model-test sim-rtl signoff-function synth eq eq-selftest audit-selftest check-copies check-copies-selftest \
         place eq-place check-floorplan check-floorplan-selftest utilization audit-place signoff-early \
-        final-checks netlist-cones-selftest scan-shift-selftest netlist-four-state-selftest signoff-routed
+        final-checks netlist-cones-selftest check-scan-shares-selftest scan-shift-selftest \
+        netlist-four-state-selftest signoff-routed
 
 # make stops at the first failure, so reaching the end means every step passed
 test: $(TESTS)
@@ -229,7 +230,7 @@ signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) -j 12 --out $(SIGNOFF_OUT)
 
 final-checks: $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_GDS) audit eq-final clock-report netlist-four-state scan-shift \
-              netlist-cones
+              netlist-cones check-scan-shares
 	$(PYTHON) scripts/check_copies.py $(FINAL_NETLIST)
 	$(PYTHON) scripts/check_floorplan.py $(FINAL_DEF)
 	$(PYTHON) scripts/utilization.py $(FINAL_DEF)
@@ -253,6 +254,24 @@ netlist-cones: $(FINAL_NETLIST) $(CELL_LIB_SLOW)
 # of one check side swapped. The self-test passes only when the check reports each of them.
 netlist-cones-selftest: $(FINAL_NETLIST) $(CELL_LIB_SLOW)
 	$(NETLIST_CONES_COMMAND) --selftest
+
+# Every scan chain of the final netlist is traced from scan_in to scan_out, and no link may join
+# two flip-flops of different share classes, nor bring a flip-flop with a mixed D cone a share that
+# makes two shares of one set with its cone (scripts/share_classes.py).
+SCAN_SHARES_DIR = $(BUILD)/scan_shares
+SCAN_SHARES_COMMAND = $(PYTHON) scripts/check_scan_shares.py --netlist $(FINAL_NETLIST) \
+                      --liberty $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) --out $(SCAN_SHARES_DIR)
+
+.PHONY: check-scan-shares check-scan-shares-selftest
+
+check-scan-shares: $(FINAL_NETLIST) $(FINAL_DEF) $(CELL_LIB_SLOW)
+	$(SCAN_SHARES_COMMAND) --def $(FINAL_DEF)
+
+# Two copies of the netlist: in one a flip-flop of share a0 and one of another share trade places
+# in their chains, in the other a flip-flop of group a1/p01 and one of share a1. The self-test
+# passes only when the check fails on exactly the links that each swap makes to join two shares.
+check-scan-shares-selftest: $(FINAL_NETLIST) $(CELL_LIB_SLOW)
+	$(SCAN_SHARES_COMMAND) --selftest
 
 # a pattern shifted through every scan chain of the final netlist, in shift mode, one clock at a time
 SCAN_SHIFT_DIR = $(BUILD)/scan_shift

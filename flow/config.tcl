@@ -103,6 +103,7 @@ set sync_depth 3
 set chain_max 600
 set scan_buffer sg13g2_buf_2
 set scan_enable_fanout 8
+set share_classifier [list [setting LAYOUT_PYTHON python3] $root/scripts/share_classes.py]
 
 # placement
 set place_density 0.62

@@ -12,7 +12,7 @@ export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_LIB_DIR
 
 LAYOUT_FLOORPLAN_SCRIPTS := flow/config.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/pdn.tcl
-LAYOUT_PLACE_SCRIPTS := flow/config.tcl flow/place.tcl flow/scan_stitch.tcl
+LAYOUT_PLACE_SCRIPTS := flow/config.tcl flow/place.tcl flow/scan_stitch.tcl scripts/share_classes.py
 
 .PHONY: floorplan place place-picture check-floorplan check-floorplan-selftest utilization
 

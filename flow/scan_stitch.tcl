@@ -163,29 +163,201 @@ if {$needed > $scan_ports} {
   error "scan needs $needed chains of at most $chain_max flops, the design has $scan_ports scan ports"
 }
 
-# each chain a strip by x, up its west half and down its east half
+# share class of each flop, from the table of scripts/share_classes.py
+set names_file $layout_dir/reports/scan_flops.txt
+set classes_file $layout_dir/reports/scan_flop_classes.txt
+set pairs_file $layout_dir/reports/scan_class_pairs.txt
+set channel [open $names_file w]
+dict for {root flops} $domains {
+  foreach inst $flops {
+    puts $channel [$inst getName]
+  }
+}
+close $channel
+exec {*}$share_classifier --names $names_file --out $classes_file --pairs $pairs_file
+set class_of [dict create]
+set channel [open $classes_file]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^(\S+) (\S+)$} $line -> class name]} {
+    dict set class_of $name $class
+  }
+}
+close $channel
+set allowed [dict create]
+set channel [open $pairs_file]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^(\S+) (\S+)$} $line -> neighbour class]} {
+    dict set allowed "$neighbour $class" 1
+  }
+}
+close $channel
+
+proc share_class {inst} {
+  global class_of
+  set name [$inst getName]
+  if {![dict exists $class_of $name]} {
+    error "no share class for $name"
+  }
+  return [dict get $class_of $name]
+}
+
+# the classifier lists every allowed link between two classes, neighbour first
+proc joins_shares {neighbour class} {
+  global allowed
+  return [expr {![dict exists $allowed "$neighbour $class"]}]
+}
+
+# Key registers share a segment with their share's other registers, since they must not follow
+# each other. Every other class has segments of its own.
+proc segment_of {class} {
+  if {[string match */key $class]} {
+    return [lindex [split $class /] 0]
+  }
+  return $class
+}
+
+# A run of one class goes up and down in columns, taken in the order given. The column count
+# balances the climb of each column against the sideways steps within one.
+proc snake {entries} {
+  set count [llength $entries]
+  set xs [lsort -integer [lmap entry $entries {lindex $entry 0}]]
+  set ys [lsort -integer [lmap entry $entries {lindex $entry 1}]]
+  set width [expr {max(1, [lindex $xs end] - [lindex $xs 0])}]
+  set height [expr {max(1, [lindex $ys end] - [lindex $ys 0])}]
+  set columns [expr {max(1, min($count / 2, int(round(sqrt($count * double($width) / (3.0 * $height))))))}]
+  set order {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set part [lrange $entries [expr {$column * $count / $columns}] [expr {($column + 1) * $count / $columns - 1}]]
+    set direction [expr {$column % 2 ? "-decreasing" : "-increasing"}]
+    foreach entry [lsort -integer $direction -index 1 $part] {
+      lappend order [lindex $entry 2]
+    }
+  }
+  return $order
+}
+
+# synchronizer stages stay where they are, since they move next to each other below
+set stages [dict create]
+dict for {first second} $first_stages {
+  dict set stages $first 1
+  dict set stages [$second getName] 1
+}
+
+# Each domain's flops form one sequence, segment after segment, each by x and in the opposite
+# direction to the one before, with class none last. The sequence is cut into the chains, and each
+# chain's run of one segment is ordered on its own.
 set chains {}
 dict for {root flops} $domains {
   set count [expr {int(ceil([llength $flops] / double($limit)))}]
-  set placed {}
+  set by_class [dict create]
+  set pool {}
+  set kept {}
   foreach inst $flops {
-    lappend placed [concat [center $inst] [list $inst]]
+    set entry [concat [center $inst] [list $inst]]
+    set class [share_class $inst]
+    if {$class ne "none"} {
+      dict lappend by_class [segment_of $class] $entry
+    } elseif {[dict exists $stages [$inst getName]]} {
+      lappend kept $entry
+    } else {
+      lappend pool $entry
+    }
   }
-  set placed [lsort -integer -index 0 $placed]
-  set total [llength $placed]
+  set classes [lsort [dict keys $by_class]]
+  set sequence {}
+  set turn 0
+  foreach class $classes {
+    set direction [expr {$turn % 2 ? "-decreasing" : "-increasing"}]
+    lappend sequence {*}[lsort -integer $direction -index 0 [dict get $by_class $class]]
+    incr turn
+  }
+  set direction [expr {$turn % 2 ? "-decreasing" : "-increasing"}]
+  lappend sequence {*}[lsort -integer $direction -index 0 [concat $pool $kept]]
+  set total [llength $sequence]
   for {set chain 0} {$chain < $count} {incr chain} {
-    set strip [lrange $placed [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
-    set half [expr {[llength $strip] / 2}]
     set order {}
-    foreach entry [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]] {
-      lappend order [lindex $entry 2]
+    set run {}
+    set run_class ""
+    foreach entry [lrange $sequence [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]] {
+      set class [segment_of [share_class [lindex $entry 2]]]
+      if {$class ne $run_class && [llength $run] > 0} {
+        lappend order {*}[snake $run]
+        set run {}
+      }
+      set run_class $class
+      lappend run $entry
     }
-    foreach entry [lsort -integer -decreasing -index 1 [lrange $strip $half end]] {
-      lappend order [lindex $entry 2]
-    }
+    lappend order {*}[snake $run]
     lappend chains [list $root $order]
   }
 }
+
+# Where two neighbours join shares, the nearest flop that joins neither goes between them, from the
+# same chain where one fits and from another chain of the domain otherwise.
+set separators [dict create]
+for {set c 0} {$c < [llength $chains]} {incr c} {
+  set root [lindex $chains $c 0]
+  set others {}
+  for {set d 0} {$d < [llength $chains]} {incr d} {
+    if {$d != $c && [lindex $chains $d 0] eq $root} {
+      lappend others $d
+    }
+  }
+  set at 1
+  while {$at < [llength [lindex $chains $c 1]]} {
+    set order [lindex $chains $c 1]
+    set before [share_class [lindex $order $at-1]]
+    set after [share_class [lindex $order $at]]
+    if {![joins_shares $before $after]} {
+      incr at
+      continue
+    }
+    lassign [center [lindex $order $at-1]] x y
+    set best ""
+    foreach d [concat [list $c] $others] {
+      set other [lindex $chains $d 1]
+      set length [llength $other]
+      for {set index 0} {$index < $length} {incr index} {
+        if {$d == $c && ($index == $at - 1 || $index == $at)} {
+          continue
+        }
+        set inst [lindex $other $index]
+        set name [$inst getName]
+        if {[dict exists $stages $name] || [dict exists $separators $name]} {
+          continue
+        }
+        set class [share_class $inst]
+        if {[joins_shares $before $class] || [joins_shares $class $after]} {
+          continue
+        }
+        if {$index > 0 && $index < $length - 1
+            && [joins_shares [share_class [lindex $other $index-1]] [share_class [lindex $other $index+1]]]} {
+          continue
+        }
+        lassign [center $inst] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $d $index $inst]
+        }
+      }
+      if {$best ne ""} {
+        break
+      }
+    }
+    if {$best eq ""} {
+      error "no flop fits between [[lindex $order $at-1] getName] and [[lindex $order $at] getName]"
+    }
+    lassign $best distance d index inst
+    set chains [lreplace $chains $d $d [list $root [lreplace [lindex $chains $d 1] $index $index]]]
+    if {$d == $c && $index < $at} {
+      incr at -1
+    }
+    set chains [lreplace $chains $c $c [list $root [linsert [lindex $chains $c 1] $at $inst]]]
+    dict set separators [$inst getName] 1
+    incr at 2
+  }
+}
+puts "scan: [dict size $separators] flops moved between neighbours that join shares"
 
 # a first stage goes just ahead of its second stage, so it never ends a chain; runs of stages move together
 set seconds {}
@@ -224,6 +396,22 @@ dict for {first second} $first_stages {
   }
 }
 
+# every chain within its limit, and no link between two share classes
+set micron [$block getDbUnitsPerMicron]
+foreach chain $chains {
+  lassign $chain root order
+  if {[llength $order] > $chain_max} {
+    error "a $root chain has [llength $order] flops, more than $chain_max"
+  }
+  for {set at 1} {$at < [llength $order]} {incr at} {
+    set previous [lindex $order $at-1]
+    set inst [lindex $order $at]
+    if {[joins_shares [share_class $previous] [share_class $inst]]} {
+      error "scan link [$previous getName] -> [$inst getName] joins classes [share_class $previous] and [share_class $inst]"
+    }
+  }
+}
+
 # the lowest port numbers, matched to the chains in order of x
 set chain_starts {}
 for {set c 0} {$c < [llength $chains]} {incr c} {
@@ -238,7 +426,12 @@ set port_x [lsort -integer -index 1 $port_x]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set buffer_master [$db findMaster $scan_buffer]
 set report [open $layout_dir/reports/scan_chains.rpt w]
-puts $report "chains $needed of $scan_ports ports, at most $limit flops"
+# the chains are cut for the aim, and the flops moved between shares can take one past it
+puts $report "chains $needed of $scan_ports ports, at most $chain_max flops"
+set class_report [open $layout_dir/reports/scan_classes.rpt w]
+puts $class_report "port  clock      flops  length_um  classes in chain order"
+set class_lines {}
+set total_length 0.0
 set chain_lines {}
 foreach start [lsort -integer -index 1 $chain_starts] port_entry $port_x {
   set chain [lindex $start 0]
@@ -281,13 +474,40 @@ foreach start [lsort -integer -index 1 $chain_starts] port_entry $port_x {
   }
   lappend chain_lines [list $port [format "scan_in\[%d\] %-9s %4d flops  %s ... %s" $port $root [llength $order] \
     [[lindex $order 0] getName] [[lindex $order end] getName]]]
+
+  # runs of one class and the flop-to-flop length, for the class report
+  set runs {}
+  set length 0
+  set previous_center ""
+  foreach inst $order {
+    set class [segment_of [share_class $inst]]
+    if {[llength $runs] > 0 && [lindex $runs end 0] eq $class} {
+      lset runs end 1 [expr {[lindex $runs end 1] + 1}]
+    } else {
+      lappend runs [list $class 1]
+    }
+    set here [center $inst]
+    if {$previous_center ne ""} {
+      incr length [expr {abs([lindex $here 0] - [lindex $previous_center 0]) + abs([lindex $here 1] - [lindex $previous_center 1])}]
+    }
+    set previous_center $here
+  }
+  set total_length [expr {$total_length + double($length) / $micron}]
+  lappend class_lines [list $port [format "%4d  %-9s %5d  %9.0f  %s" $port $root [llength $order] \
+    [expr {double($length) / $micron}] [join [concat {*}$runs]]]]
 }
 foreach line [lsort -integer -index 0 $chain_lines] {
   puts $report [lindex $line 1]
 }
 close $report
+foreach line [lsort -integer -index 0 $class_lines] {
+  puts $class_report [lindex $line 1]
+}
+puts $class_report [format "total flop-to-flop length %.0f um" $total_length]
+close $class_report
 
 dict for {root flops} $domains {
   puts "scan: $root [llength $flops] flops"
 }
 puts "scan: $needed chains stitched, [expr {$scan_ports - $needed}] scan ports tied low"
+puts [format "scan: flop-to-flop length %.0f um at the first placement" $total_length]
