@@ -223,7 +223,7 @@ EQ_FINAL_DIR = $(BUILD)/eq_final
 
 .PHONY: signoff signoff-run final-checks eq-final
 
-signoff: signoff-run final-checks fault-campaign views views-selftest
+signoff: signoff-run final-checks fault-campaign fault-campaign-netlist views views-selftest
 	@echo "signoff: the sign-off command and the project's checks finished; see $(SIGNOFF_OUT)/report.json"
 
 signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
@@ -332,59 +332,104 @@ VIEWS_DIR = $(BUILD)/views
 VIEWS_WORK = $(BUILD)/views_work
 VIEWS_LAYOUT_DIR ?= $(LAYOUT_DIR)
 VIEWS_LIB_DIR ?= $(LAYOUT_LIB_DIR)
+VIEWS_THREADS = 3
+VIEWS_MODES = func shift
+VIEWS_TIMED_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+# The port-budget procedures pick the reference register nearest the mean clock arrival at each
+# corner, and the hand-off SDC names the slow corner's, so the fast corner may differ by the gap
+# between the two registers' latencies (8.7 ps of hold on the run 11 layout).
+VIEWS_SDC_TOLERANCE = 0.01
+VIEWS_LIBERTY_TOLERANCE = 0.02
 VIEWS_LIBERTY = $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
 VIEWS_SPEF = $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
-VIEWS_SDC = $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
+VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+VIEWS_REPORTS = $(VIEWS_DIR)/sdc_check.txt $(VIEWS_DIR)/liberty_check.txt $(VIEWS_DIR)/cell_audit.txt
 VIEWS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_SDC) \
-        $(VIEWS_DIR)/manifest.txt
+        $(VIEWS_REPORTS) $(VIEWS_DIR)/manifest.txt
 VIEWS_INPUTS = $(addprefix $(VIEWS_LAYOUT_DIR)/6_final.,odb def v gds) $(SDC_FUNC) $(SDC_SHIFT) $(SIGNOFF_DIR)/sdc.tcl \
-               flow/config.tcl flow/views.tcl scripts/check_views.py $(wildcard $(VIEWS_LIB_DIR)/*) $(LAYOUT_MACRO_VIEWS) \
-               $(LAYOUT_RC_RULES)
-VIEWS_ENV = LAYOUT_DIR=$(VIEWS_LAYOUT_DIR) LAYOUT_LIB_DIR=$(VIEWS_LIB_DIR) LAYOUT_SDC=$(SDC_FUNC) VIEWS_DIR=$(VIEWS_DIR) \
-            VIEWS_WORK=$(VIEWS_WORK)
+               flow/config.tcl flow/views.tcl flow/views_sdc.tcl scripts/check_views.py scripts/check_sdc_views.py \
+               scripts/check_liberty_views.py scripts/cell_audit.py $(WITHDRAWN) $(wildcard $(VIEWS_LIB_DIR)/*) \
+               $(LAYOUT_MACRO_VIEWS) $(LAYOUT_RC_RULES)
+VIEWS_ENV = LAYOUT_DIR=$(VIEWS_LAYOUT_DIR) LAYOUT_LIB_DIR=$(VIEWS_LIB_DIR) LAYOUT_SDC=$(SDC_FUNC) LAYOUT_SHIFT_SDC=$(SDC_SHIFT) \
+            VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK)
 VIEWS_CHECK = $(PYTHON) scripts/check_views.py --top $(TOP) --netlist $(VIEWS_DIR)/$(TOP).v --def $(VIEWS_LAYOUT_DIR)/6_final.def
+VIEWS_ESTIMATES = $(foreach corner,$(filter-out typ_%,$(CORNERS)),--estimate $(TOP)_$(corner).spef \
+                  --estimate $(TOP)_$(corner).lib)
 VIEWS_CHECK_ALL = $(VIEWS_CHECK) --lef $(VIEWS_DIR)/$(TOP).lef $(addprefix --liberty ,$(VIEWS_LIBERTY)) \
-                  $(addprefix --spef ,$(VIEWS_SPEF)) --gds $(VIEWS_DIR)/$(TOP).gds $(addprefix --sdc ,$(VIEWS_SDC))
+                  $(addprefix --spef ,$(VIEWS_SPEF)) --gds $(VIEWS_DIR)/$(TOP).gds $(addprefix --sdc ,$(VIEWS_SDC)) \
+                  $(addprefix --report ,$(VIEWS_REPORTS)) $(VIEWS_ESTIMATES)
+VIEWS_SESSION = $(VIEWS_ENV) VIEWS_THREADS=1 $(PNR_RUN) flow/views_sdc.tcl
+VIEWS_TIMING = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIMED_CORNERS),$(foreach role,project handoff,\
+               $(VIEWS_WORK)/timing_$(mode)_$(corner)_$(role).txt)))
+VIEWS_SDC_CHECK = $(PYTHON) scripts/check_sdc_views.py --tolerance $(VIEWS_SDC_TOLERANCE) \
+  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIMED_CORNERS),\
+    --pair $(VIEWS_WORK)/timing_$(mode)_$(corner)_project.txt $(VIEWS_WORK)/timing_$(mode)_$(corner)_handoff.txt) \
+    --written $(addprefix $(VIEWS_WORK)/written_$(mode)_$(firstword $(VIEWS_TIMED_CORNERS))_,project.sdc handoff.sdc))
+VIEWS_LIBERTY_CHECK = $(PYTHON) scripts/check_liberty_views.py --top $(TOP) --tolerance $(VIEWS_LIBERTY_TOLERANCE) \
+  $(foreach corner,$(CORNERS),--model $(VIEWS_DIR)/$(TOP)_$(corner).lib --samples $(VIEWS_WORK)/ports_$(corner).txt)
 
 .PHONY: views views-selftest
 
 views: $(VIEWS)
 
 $(VIEWS_WORK)/inputs.sha256: $(VIEWS_LAYOUT_DIR)/6_final.odb $(VIEWS_LAYOUT_DIR)/6_final.gds FORCE
-	$(call stamp,$(VIEWS_INPUTS),$(PNR_VERSION) $(VIEWS_ENV) $(CORNERS))
+	$(call stamp,$(VIEWS_INPUTS),$(PNR_VERSION) $(VIEWS_ENV) $(CORNERS) $(VIEWS_MODES) $(VIEWS_TIMED_CORNERS) \
+	  $(VIEWS_SDC_TOLERANCE) $(VIEWS_LIBERTY_TOLERANCE))
 
-# the first corner's session also writes the abstract
+# The first corner's session also writes the abstract. Each mode's SDC is resolved at the first
+# timed corner and then timed against the project's at every timed corner, three sessions at a
+# time on one thread each.
 $(VIEWS) &: $(VIEWS_WORK)/inputs.sha256
 	$(if $(PNR_RUN),,$(error PNR_RUN is not set: tools/tools.mk names the router))
-	rm -f $(VIEWS)
+	rm -f $(VIEWS) $(VIEWS_TIMING)
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)/logs
 	@for corner in $(CORNERS); do \
 	  abstract=$$([ $$corner = $(firstword $(CORNERS)) ] && echo 1 || echo 0); \
-	  $(VIEWS_ENV) VIEWS_CORNER=$$corner VIEWS_LEF=$$abstract $(PNR_RUN) flow/views.tcl \
+	  $(VIEWS_ENV) VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_CORNER=$$corner VIEWS_LEF=$$abstract $(PNR_RUN) flow/views.tcl \
 	    > $(VIEWS_WORK)/logs/$$corner.log 2>&1 || { tail -20 $(VIEWS_WORK)/logs/$$corner.log; exit 1; }; \
 	  grep "views stage" $(VIEWS_WORK)/logs/$$corner.log; \
 	done
+	@for mode in $(VIEWS_MODES); do \
+	  echo "VIEWS_MODE=$$mode VIEWS_CORNER=$(firstword $(VIEWS_TIMED_CORNERS)) VIEWS_ROLE=resolve"; \
+	done | xargs -P $(VIEWS_THREADS) -I JOB sh -c 'env JOB $(VIEWS_SESSION) > $(VIEWS_WORK)/logs/$$(echo JOB | tr " =" "_-").log 2>&1 \
+	  || { echo "views: JOB failed, see $(VIEWS_WORK)/logs"; exit 255; }'
+	@for mode in $(VIEWS_MODES); do for corner in $(VIEWS_TIMED_CORNERS); do \
+	  echo "VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_ROLE=project"; \
+	  echo "VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_ROLE=handoff VIEWS_SDC=$(abspath $(VIEWS_DIR))/$(TOP)_$$mode.sdc"; \
+	done; done | xargs -P $(VIEWS_THREADS) -I JOB sh -c 'env JOB $(VIEWS_SESSION) > $(VIEWS_WORK)/logs/$$(echo JOB | cut -d" " -f1-3 | tr " =" "_-").log 2>&1 \
+	  || { echo "views: JOB failed, see $(VIEWS_WORK)/logs"; exit 255; }'
+	@cat $(VIEWS_WORK)/logs/VIEWS_MODE-*.log | grep "views timing"
 	cp $(VIEWS_LAYOUT_DIR)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
 	cp $(VIEWS_LAYOUT_DIR)/6_final.v $(VIEWS_DIR)/$(TOP).v
-	cp $(SDC_FUNC) $(VIEWS_DIR)/$(TOP)_func.sdc
-	cp $(SDC_SHIFT) $(VIEWS_DIR)/$(TOP)_shift.sdc
+	$(VIEWS_SDC_CHECK) --report $(VIEWS_DIR)/sdc_check.txt
+	$(VIEWS_LIBERTY_CHECK) --report $(VIEWS_DIR)/liberty_check.txt
+	$(AUDIT_COMMAND) --netlist $(VIEWS_DIR)/$(TOP).v --def $(VIEWS_LAYOUT_DIR)/6_final.def --gds $(VIEWS_DIR)/$(TOP).gds \
+	  --report $(VIEWS_DIR)/cell_audit.txt
 	$(VIEWS_CHECK_ALL) --manifest $(VIEWS_DIR)/manifest.txt
 
 # The check must fail on a LEF without the din_valid pin, on a slow Liberty without din_valid's
-# arcs and on an empty typical SPEF.
+# arcs, on an empty typical SPEF and on an SDC that sources a file. The timing comparisons must
+# fail on a func SDC with a wider setup uncertainty and on a slow model with a slower din_valid.
 VIEWS_SELFTEST = $(VIEWS_WORK)/selftest
 VIEWS_DROP_ARCS = awk '/^ *pin\(/ { inside = index($$0, "\"din_valid\"") > 0 } \
   inside && /^ *timing\(\) *\{/ { skip = 1; depth = 0 } \
   skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth <= 0) skip = 0; next } { print }'
+VIEWS_SLOW_SETUP = awk '/^ *pin\(/ { inside = index($$0, "\"din_valid\"") > 0 } \
+  inside && /timing_type : setup_rising/ { setup = 1 } \
+  setup && /values\(/ { sub(/values\("[-0-9.]+/, "values(\"9.9"); setup = 0 } { print }'
 
 views-selftest: $(VIEWS)
 	rm -rf $(VIEWS_SELFTEST)
-	mkdir -p $(VIEWS_SELFTEST)
+	mkdir -p $(VIEWS_SELFTEST)/work
 	sed '/^  PIN din_valid$$/,/^  END din_valid$$/d' $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_SELFTEST)/$(TOP).lef
 	$(VIEWS_DROP_ARCS) $(firstword $(VIEWS_LIBERTY)) > $(VIEWS_SELFTEST)/$(TOP).lib
 	: > $(VIEWS_SELFTEST)/$(TOP).spef
+	{ echo "source $(SIGNOFF_DIR)/sdc.tcl"; cat $(VIEWS_DIR)/$(TOP)_func.sdc; } > $(VIEWS_SELFTEST)/$(TOP)_sourcing.sdc
+	sed 's/^set_clock_uncertainty -setup 0.2 /set_clock_uncertainty -setup 0.3 /' $(VIEWS_DIR)/$(TOP)_func.sdc \
+	  > $(VIEWS_SELFTEST)/$(TOP)_func.sdc
 	! cmp -s $(VIEWS_SELFTEST)/$(TOP).lef $(VIEWS_DIR)/$(TOP).lef
 	! cmp -s $(VIEWS_SELFTEST)/$(TOP).lib $(firstword $(VIEWS_LIBERTY))
+	! cmp -s $(VIEWS_SELFTEST)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_func.sdc
 	@if $(VIEWS_CHECK) --lef $(VIEWS_SELFTEST)/$(TOP).lef > $(VIEWS_SELFTEST)/lef.log 2>&1; then \
 	  echo "views-selftest: the check passed a LEF without din_valid"; exit 1; fi
 	@grep "no pin din_valid" $(VIEWS_SELFTEST)/lef.log
@@ -394,4 +439,25 @@ views-selftest: $(VIEWS)
 	@if $(VIEWS_CHECK) --spef $(VIEWS_SELFTEST)/$(TOP).spef > $(VIEWS_SELFTEST)/spef.log 2>&1; then \
 	  echo "views-selftest: the check passed an empty SPEF"; exit 1; fi
 	@grep "spef: empty" $(VIEWS_SELFTEST)/spef.log
-	@echo "views-selftest: the check failed on each bad view, as it must"
+	@if $(VIEWS_CHECK) --sdc $(VIEWS_SELFTEST)/$(TOP)_sourcing.sdc > $(VIEWS_SELFTEST)/sdc.log 2>&1; then \
+	  echo "views-selftest: the check passed an SDC that sources a file"; exit 1; fi
+	@grep "not a plain SDC command: source" $(VIEWS_SELFTEST)/sdc.log
+	$(VIEWS_ENV) VIEWS_WORK=$(VIEWS_SELFTEST)/work VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_MODE=func \
+	  VIEWS_CORNER=$(firstword $(VIEWS_TIMED_CORNERS)) VIEWS_ROLE=handoff VIEWS_SDC=$(abspath $(VIEWS_SELFTEST))/$(TOP)_func.sdc \
+	  $(PNR_RUN) flow/views_sdc.tcl > $(VIEWS_SELFTEST)/timing.log 2>&1
+	@if $(PYTHON) scripts/check_sdc_views.py --tolerance $(VIEWS_SDC_TOLERANCE) --report $(VIEWS_SELFTEST)/sdc_check.txt \
+	  --pair $(VIEWS_WORK)/timing_func_$(firstword $(VIEWS_TIMED_CORNERS))_project.txt \
+	    $(VIEWS_SELFTEST)/work/timing_func_$(firstword $(VIEWS_TIMED_CORNERS))_handoff.txt \
+	  --written $(VIEWS_WORK)/written_func_$(firstword $(VIEWS_TIMED_CORNERS))_project.sdc \
+	    $(VIEWS_SELFTEST)/work/written_func_$(firstword $(VIEWS_TIMED_CORNERS))_handoff.sdc > $(VIEWS_SELFTEST)/sdc_timing.log 2>&1; then \
+	  echo "views-selftest: the SDC comparison passed a wider setup uncertainty"; exit 1; fi
+	@grep "func $(firstword $(VIEWS_TIMED_CORNERS)) setup: " $(VIEWS_SELFTEST)/sdc_timing.log
+	@grep "the timer holds other constraints" $(VIEWS_SELFTEST)/sdc_timing.log
+	$(VIEWS_SLOW_SETUP) $(firstword $(VIEWS_LIBERTY)) > $(VIEWS_SELFTEST)/$(TOP)_slow_setup.lib
+	! cmp -s $(VIEWS_SELFTEST)/$(TOP)_slow_setup.lib $(firstword $(VIEWS_LIBERTY))
+	@if $(PYTHON) scripts/check_liberty_views.py --top $(TOP) --tolerance $(VIEWS_LIBERTY_TOLERANCE) \
+	  --model $(VIEWS_SELFTEST)/$(TOP)_slow_setup.lib --samples $(VIEWS_WORK)/ports_$(firstword $(CORNERS)).txt \
+	  --report $(VIEWS_SELFTEST)/liberty_check.txt > $(VIEWS_SELFTEST)/liberty.log 2>&1; then \
+	  echo "views-selftest: the Liberty comparison passed a slower din_valid setup"; exit 1; fi
+	@grep "din_valid rise setup: model" $(VIEWS_SELFTEST)/liberty.log
+	@echo "views-selftest: the checks failed on each bad view, as they must"

@@ -2,7 +2,91 @@ Integration notes
 =================
 
 Chirk-AES is delivered as one hard block, ``chirk_aes``, with the ports of :doc:`interface` on its
-edges and its supply on TopMetal1. This chapter gives what the chip team needs beyond the ports.
+edges and its supply on TopMetal1. This chapter gives what the chip team needs to place, connect
+and time the block. Figures of the layout are collected in the table below, each with the run that
+made it, and the other sections refer to it.
+
+Figures of the current layout
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - die
+     - 2796.48 x 1867.32 um (5.22 mm2, aspect 1.498)
+     - run 11, ``runs/signoff.csv`` and the abstract
+   * - setup and hold slack, worst mode and corner
+     - 0.009 ns and 0.108 ns
+     - run 11, ``runs/signoff.csv``
+   * - power at the sustained workload
+     - 158.1 mW
+     - run 11, ``runs/signoff.csv``
+   * - static IR drop of each rail
+     - within the 3% limit (the drop itself was not recorded)
+     - run 11, sign-off check ``ir``
+   * - mean clock arrival at the registers, slow corner
+     - ``core_clk`` 1.804 ns, ``cfg_clk`` 0.484 ns, ``trng_clk`` 0.751 ns
+     - views step on the run 11 layout, header of ``chirk_aes_func.sdc``
+   * - scan chains
+     - 29, of 66 to 537 flip-flops
+     - run 11, ``scan_chains.rpt``
+   * - latency and block interval
+     - 203 and 100 ``core_clk`` cycles
+     - run 11, ``runs/signoff.csv``
+
+Placement and pins
+------------------
+
+The block is placed unrotated or mirrored as a whole, since its pins lie on fixed edges. Signal pins
+are on Metal3 on the west and east edges and on Metal4 on the north and south edges, kept 20 um
+from the corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+   * - west
+     - Metal3
+     - ``din_valid``, ``din_ready``, ``din_data``, ``din_beat``, ``din_tag``
+   * - east
+     - Metal3
+     - ``dout_valid``, ``dout_data``, ``dout_beat``, ``dout_fault``
+   * - north, west of the memories' gap
+     - Metal4
+     - ``key_*``
+   * - north, east of the gap
+     - Metal4
+     - ``trng_*``, ``trng_clk``
+   * - south, west of the gap
+     - Metal4
+     - ``cfg_*``, ``cfg_clk``, ``alarm``
+   * - south, east of the gap
+     - Metal4
+     - ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+
+The exact pin shapes are in the abstract ``chirk_aes.lef``. Every layer from Metal1 to TopMetal1 is
+blocked over the whole die, so the chip may route across the block on TopMetal2 only, and must
+reach each pin from outside the die edge on the pin's own layer.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are the block's TopMetal1 straps, 37 for each rail, which run north to south
+over the core's height (2.2 um wide, at the pitch and offset of ``flow/config.tcl``). The block
+itself has no TopMetal2. The chip's TopMetal2 grid runs east to west across the block and joins
+every strap of its rail through TopVia2 where the two cross, so each strap must be crossed by at
+least one TopMetal2 line of its rail.
+
+The specification allows 3% static IR drop on each rail. Sign-off measures the block alone with
+ideal supplies on its TopMetal1 straps, so the 3% is the block's own share and the drop of the chip's
+TopMetal2 grid and of everything above it comes on top. Run 11 passed this limit, but its record
+does not give the drop, so the share that the block uses is still to be read from the sign-off
+report of the next run.
 
 Clocks
 ------
@@ -11,87 +95,147 @@ Clocks
    :header-rows: 1
 
    * - clock
-     - period
+     - functional period
+     - scan shift period
      - domain
    * - ``core_clk``
      - 6.45 ns (155 MHz)
+     - 40 ns (25 MHz)
      - datapath, key banks, pool, stream ports, alarm, register file
    * - ``cfg_clk``
      - 20.0 ns (50 MHz)
+     - 40 ns (25 MHz)
      - register port handshake
    * - ``trng_clk``
      - 41.66 ns (24 MHz)
+     - 40 ns (25 MHz)
      - entropy FIFO write side
 
 The three clocks are asynchronous to each other, and the block times no path between them. Every
-crossing is a synchronizer or is qualified by one. In the block's constraints each crossing is
-bounded with ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``, and the chip's
-constraints should do the same if they time through the block's abstract. In scan shift all three
-clocks run at 25 MHz.
+crossing is a synchronizer or is qualified by one. The block's constraints bound each crossing
+with ``set_max_delay -ignore_clock_latency`` to one ``core_clk`` period (one shift period in scan
+shift) and ``set_false_path -hold``, and the chip's constraints must do the same if they time
+through the block's models. Setup uncertainty is 0.2 ns and hold uncertainty 0.05 ns on every
+clock, and cells and nets are derated by 5% early and late.
+
+Each clock has its own tree inside the block, and the block must be timed with propagated clocks,
+since the models give the clock-to-output and setup arcs from the clock port.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer in its own domain. The
+resets may be asserted in any order and need not be released together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - released by
+   * - ``core_rst_n``
+     - 125 ns
+     - ``core_clk`` synchronizer
+   * - ``cfg_rst_n``
+     - 60 ns
+     - ``cfg_clk`` synchronizer
+   * - ``trng_rst_n``
+     - 125 ns
+     - ``trng_clk`` synchronizer
+
+Only the wire from each reset port to its synchronizers is timed, to one period of its clock, and
+there is no hold check on it. In scan shift ``test_mode`` passes the reset ports straight to the
+flip-flops, so the tester holds them inactive while the chains shift. After ``core_rst_n``, the
+block takes no data until its keystream generators are seeded from the entropy input, so the TRNG
+must deliver at least 72 words first. A key manager that is reset alone must restart any load that
+it had begun from round 0 beat 0, or cancel it through KEY_CANCEL.
 
 Port timing
 -----------
 
-The port budgets are counted from the mean clock arrival at the block's registers. The bus bridge,
-the DMA engine and the key manager must register the port signals within those budgets.
+The delays below are the share of each clock period that lies outside the block, for inputs before
+the block's pin and for outputs after it. The port-budget procedures of the sign-off environment
+count them from the mean clock arrival at the block's registers, not from the clock port. The
+stand-alone SDC therefore names a reference register, the one nearest that mean, with
+``-reference_pin``. When the layout is redone, the clock tree changes, and with it the reference
+register and the absolute times, so the SDC of the new layout must be taken. Every minimum delay
+is 0.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - clock
-     - delay outside the block
+     - functional mode
+     - scan shift
    * - ``din_*`` inputs, ``din_ready``
      - core_clk
      - 2.9 ns
+     - 12 ns
    * - ``dout_*`` outputs
      - core_clk
      - 2.6 ns
+     - 12 ns
    * - ``key_*`` inputs, ``key_ready``
      - core_clk
      - 3.2 ns
+     - 12 ns
    * - ``alarm``
      - core_clk
      - 3.2 ns
+     - 12 ns
    * - ``trng_valid``, ``trng_data``
      - trng_clk
      - 18 ns
-   * - ``cfg_*``
+     - 12 ns
+   * - ``cfg_*`` inputs, ``cfg_ack``, ``cfg_rdata``
      - cfg_clk
-     - 9 ns, both ways
-   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 9 ns
+     - 12 ns
+   * - ``test_mode``, ``scan_en``
+     - core_clk
+     - 1.935 ns (30%)
+     - 12 ns
+   * - ``scan_in``, ``scan_out``
      - the chain's clock
-     - 30% of the period
+     - 30% of its period
+     - 12 ns
 
-Every input is assumed to be driven by ``sg13g2_buf_4`` and every output to drive 15 fF. The
-outputs come from flip-flops, ``dout_valid``, ``dout_beat`` and ``dout_fault`` through a few gates
-that combine the two output sequencers, so no output, ``din_ready`` and ``key_ready`` among them,
-carries a combinational path from any input.
-
-The receiver of the output port must discard a block in which any beat carries ``dout_fault``, or
-whose four beats do not arrive in order in consecutive cycles. Without an upset ``dout_fault`` has
-one value for the four beats of a block, but an upset in the output stage while a block leaves
-raises it from a later beat on.
-
-Resets
-------
-
-``core_rst_n``, ``cfg_rst_n`` and ``trng_rst_n`` are asserted asynchronously and released inside the
-block through synchronizers. Each must be held for its minimum length (125 ns, 60 ns and 125 ns).
-The resets need not be released together. A key manager that is reset alone must restart any load
-that it had begun from round 0 beat 0, or cancel it through KEY_CANCEL.
-
-After ``core_rst_n``, the block takes no data until its keystream generators are seeded from the
-entropy input, so the TRNG must deliver at least 72 words first.
+Every input is assumed to be driven by ``sg13g2_buf_4`` and every output to drive 15 fF, and the
+largest transition inside the block is 0.75 ns. No output has a combinational path from an input.
 
 Scan
 ----
 
-``test_mode`` opens every clock gate and passes the reset ports straight to the flip-flops.
-``scan_en`` selects the scan path of every flip-flop. The chains are stitched by the layout flow,
-one clock domain each and at most 600 flip-flops long. The current layout uses 29 of the 32
-``scan_in`` and ``scan_out`` ports; the unused outputs are tied low. The chain order is the layout
-flow's report ``scan_chains.rpt``.
+``test_mode`` opens every clock gate and bypasses the reset synchronizers, and ``scan_en`` selects
+the scan path of every flip-flop. Both must be 0 in functional operation. The tester shifts every
+chain at 25 MHz, with both held at 1. The chains are stitched by the layout flow, one clock domain
+each and at most 600 flip-flops long. The layout of the figures table uses 29 of the 32 ``scan_in``
+and ``scan_out`` ports, and the unused outputs are tied low. The chain count and the order of the
+flip-flops change with every layout, so the chip's test hookup must take them from the layout
+flow's report ``scan_chains.rpt`` of the delivered layout, and must connect all 32 port pairs.
+
+Fault signals
+-------------
+
+``alarm`` is a level, held high from the first detected fault until ALARM_CLEAR is written with no
+new fault pending. It means that a share set's consistency test or the comparison of two control
+copies failed. The result blocks that the fault could reach leave with ``dout_fault`` (the fault
+campaign of run 11 found no wrong block without it in 7,455 runs). What the chip does on
+``alarm`` is its own policy.
+
+``dout_fault`` travels with the output beats. A receiver must discard a block in which any beat
+carries ``dout_fault``, or whose four beats do not arrive in order in consecutive cycles. The data
+of a faulted block is sent as zero. Without an upset ``dout_fault`` has one value for the four
+beats of a block, but an upset in the output stage while a block leaves raises it from a later
+beat on.
+
+Throughput and latency
+----------------------
+
+The block accepts a new input block every 100 ``core_clk`` cycles at eight lanes, which is
+198 Mbit/s at 155 MHz, and the first output beat of a block leaves 203 cycles after its last input
+beat (figures table). The two slots' blocks leave at least five cycles apart.
 
 Memories
 --------
@@ -101,43 +245,44 @@ The block holds eleven ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and one
 ``A_DLY`` pins are tied to 1. The kit gives these macros' fast views at 1.32 V and -55 C only, so
 every fast-corner figure on an SRAM path pairs that view with the cells' -40 C view.
 
-Power
------
-
-The block's supply pins are its TopMetal1 straps, which run north to south and are where the chip's
-TopMetal2 lands. TopMetal2 is not used inside the block. The block's share of the static IR drop
-limit is 3% of the supply on each rail, at the power of the sustained workload, and the chip grid's
-own drop comes on top of it.
-
 Hand-off views
 --------------
 
 ``make views`` builds the hand-off set in ``build/views`` from the final layout, and ``make signoff``
-builds it too. Like every stage, it runs again only when the content of an input changes. The set
-and the checksum of each file are listed in ``manifest.txt``.
+builds it too. Like every stage, it runs again only when the content of an input changes. The set,
+the checksum of each file and the estimates are listed in ``manifest.txt``. The slow and fast SPEF
+and Liberty files also say in a comment at their head that they rest on estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - content
+     - estimate
    * - ``chirk_aes.gds``
      - the final layout
+     - no
    * - ``chirk_aes.v``
      - the final netlist, without fill cells
+     - no
    * - ``chirk_aes.lef``
      - the abstract
-   * - ``chirk_aes_<corner>.lib``
-     - the timing model in functional mode, one for each corner
-   * - ``chirk_aes_<corner>.spef``
-     - the parasitics of the final layout, one for each corner
+     - no
+   * - ``chirk_aes_typ_1p20V_25C.lib``, ``.spef``
+     - timing model in functional mode and parasitics
+     - no
+   * - ``chirk_aes_slow_1p08V_125C.lib``, ``.spef``
+     - timing model in functional mode and parasitics
+     - yes, parasitics scaled from the typical rules
+   * - ``chirk_aes_fast_1p32V_m40C.lib``, ``.spef``
+     - timing model in functional mode and parasitics
+     - yes, parasitics scaled, SRAMs at -55 C
    * - ``chirk_aes_func.sdc``, ``chirk_aes_shift.sdc``
-     - the block's constraints in functional and scan shift mode
-
-The abstract has the die's size, every port as a pin on its own layer (Metal3 on the west and east
-edges, Metal4 on the north and south edges) with its antenna values, and ``VDD`` and ``VSS`` on
-the TopMetal1 straps. Every layer from Metal1 to TopMetal1 is blocked over the whole die, so the
-chip routes across the block on TopMetal2 only.
+     - stand-alone constraints of each mode, with resolved values
+     - no, but valid for this layout only
+   * - ``sdc_check.txt``, ``liberty_check.txt``, ``cell_audit.txt``
+     - the checks of the views, below
+     -
 
 Each corner's model and SPEF are written by a router session of their own, because with several
 corners loaded the fast model can take the slow corner's clock-to-output delays. The model is
@@ -171,8 +316,7 @@ set of the same family. The typical SPEF is the flow's own extraction.
 Each model holds the setup and hold checks of the inputs and the clock-to-output arcs of the
 outputs, all against the clock port, and the earliest and latest insertion delay of each clock
 tree. The checks already carry the block's 5% derates, and the clock-to-output arcs carry none, so
-the chip's own cell derates apply to them. The insertion delay is counted only where the clock is
-propagated, so the chip must time the block with propagated clocks.
+the chip's own cell derates apply to them.
 
 The models do not cover the following:
 
@@ -184,14 +328,31 @@ The models do not cover the following:
 * path exceptions with ``-through`` or ``-to``, which the model leaves out. The block has such
   exceptions only between its own registers, so no port arc depends on them.
 
-The constraints source the port budget procedures of the sign-off environment
-(``/opt/signoff/sdc.tcl``), which the reader of ``chirk_aes_func.sdc`` and ``chirk_aes_shift.sdc``
-must provide.
+The SDC of each mode is written by reading the project's constraints in the router with the final
+netlist and the slow SPEF and recording every constraint command with its resolved arguments, so
+it holds no ``source``, procedure or computation, and it keeps the comments of the project's
+constraints. It needs nothing but the block's netlist, or its models.
 
-``make views`` fails when a view is missing or empty, when the abstract's size is not the die's
-or it lacks a port, an obstruction or a supply pin, when a model or SPEF lacks a port, or when a
-model has no setup and hold check on a ``din_*`` input or no clock-to-output arc on a ``din_*`` or
-``dout_*`` output. ``make views-selftest`` shows that the check fails on an abstract without
-``din_valid``, on a slow model without ``din_valid``'s checks and on an empty SPEF.
+``make views`` fails on any of the following:
+
+* a view is missing or empty, the abstract's size is not the die's, or it lacks a port, an
+  obstruction or a supply pin
+* a model or SPEF lacks a port, or a model has no setup and hold check on a ``din_*`` input or no
+  clock-to-output arc on a ``din_*`` or ``dout_*`` output
+* a hand-off SDC holds a line that is not a plain SDC command
+* the worst setup or hold slack under a hand-off SDC differs by more than 0.01 ns from that under
+  the project's constraints, in either mode at the slow or fast corner, or the constraints that the
+  timer holds after reading the two differ at the slow corner (``sdc_check.txt``). The SDC names
+  the reference register of the slow corner, and the project's constraints choose one at each
+  corner, so at the fast corner the two can differ by the gap between two registers' latencies.
+* a setup or clock-to-output arc of the model differs by more than 0.02 ns from the router's timing
+  of the same port on the flat layout with the corner's SPEF, for samples of the west, east, north
+  and south ports at every corner (``liberty_check.txt``)
+* the cell audit of the final netlist, DEF and GDS finds a withdrawn or unknown cell
+  (``cell_audit.txt``)
+
+``make views-selftest`` shows that these checks fail on an abstract without ``din_valid``, on a slow
+model without ``din_valid``'s checks, on an empty SPEF, on an SDC that sources a file, on a func SDC
+with a setup uncertainty of 0.3 ns, and on a slow model whose ``din_valid`` setup arc is changed.
 ``VIEWS_LAYOUT_DIR``, ``VIEWS_LIB_DIR`` and ``VIEWS_DIR`` take the views from another layout and
 restricted library, and put them in another folder.

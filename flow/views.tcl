@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] config.tcl]
-set_thread_count $threads
+set_thread_count [setting VIEWS_THREADS 3]
 set stage_start [clock seconds]
 
 set view_corner [setting VIEWS_CORNER typ_1p20V_25C]
@@ -67,9 +67,24 @@ if {[dict exists $rc_scales $view_corner]} {
 }
 
 # parasitics
+# The slow and fast parasitics carry a note that they are estimates, on the second line since
+# the first must stay the SPEF header.
 set spef $views_dir/${top}_$view_corner.spef
 extract_parasitics -ext_model_file $corner_rules
-write_spef $spef
+if {[dict exists $rc_scales $view_corner]} {
+  write_spef $work_dir/extracted_$view_corner.spef
+  set source [open $work_dir/extracted_$view_corner.spef]
+  set target [open $spef w]
+  puts $target [gets $source]
+  puts $target "// estimate: extracted with the kit's one rule set scaled by [join [dict get $rc_scales $view_corner] {, }]"
+  puts $target "// (coupling, fringe, resistance) for $view_corner; the kit has no rules of its own for this corner"
+  fcopy $source $target
+  close $source
+  close $target
+  file delete $work_dir/extracted_$view_corner.spef
+} else {
+  write_spef $spef
+}
 read_spef $spef
 step_done extraction
 
@@ -100,8 +115,79 @@ report_worst_slack -min
 step_done constraints
 
 # timing model
-write_timing_model -library_name ${top}_$view_corner -cell_name $top $views_dir/${top}_$view_corner.lib
+set model $views_dir/${top}_$view_corner.lib
+write_timing_model -library_name ${top}_$view_corner -cell_name $top $model
+set estimates {}
+if {[dict exists $rc_scales $view_corner]} {
+  lappend estimates "parasitics scaled from the kit's one rule set"
+}
+if {$macro_corner ne $view_corner} {
+  lappend estimates "SRAMs timed with the kit's $macro_corner view, which stands in for $view_corner"
+}
+if {[llength $estimates]} {
+  set channel [open $model]
+  set text [read $channel]
+  close $channel
+  set first [string first \n $text]
+  set channel [open $model w]
+  puts -nonewline $channel [string range $text 0 $first]
+  puts -nonewline $channel "/* estimate: [join $estimates {; }] */\n[string range $text $first+1 end]"
+  close $channel
+}
 step_done model
+
+# the router's own timing of sample ports, for the check of the model
+# The model leaves clock uncertainty out, so it is taken out here too. Setup is the time before
+# the capturing edge at the clock port, clock to output the time after the launching edge.
+set sample_ports [setting VIEWS_SAMPLE_PORTS {din_valid din_data[0] din_data[127] din_tag[0] din_ready
+  dout_valid dout_data[0] dout_data[127] dout_fault key_valid key_data[0] key_slot[0] key_ready
+  trng_valid trng_data[0] cfg_req cfg_we cfg_wdata[0] cfg_ack cfg_rdata[0] alarm}]
+set_clock_uncertainty -setup 0 [all_clocks]
+set channel [open $model_sdc]
+set text [read $channel]
+close $channel
+set load [lindex [regexp -inline {set_load\s+([0-9.eE+-]+)} $text] 1]
+set late_derate [lindex [regexp -inline {set_timing_derate\s+-late\s+-cell_delay\s+([0-9.]+)} $text] 1]
+set samples [open $work_dir/ports_$view_corner.txt w]
+puts $samples "corner $view_corner load $load late_derate $late_derate"
+foreach name $sample_ports {
+  set port [get_ports $name]
+  set input [expr {[get_property $port direction] eq "input"}]
+  foreach edge {rise fall} {
+    set option [expr {$input ? "-${edge}_from" : "-${edge}_to"}]
+    set ends [find_timing_paths $option $port -path_delay max -group_path_count 1]
+    if {[llength $ends] == 0} {
+      puts $samples "$name $edge none"
+      continue
+    }
+    set end [lindex $ends 0]
+    set points [get_property $end points]
+    set launch [get_property $end startpoint_clock]
+    set capture [get_property $end endpoint_clock]
+    if {$input} {
+      if {$launch eq "" || $capture eq "" || [get_name $launch] ne [get_name $capture]} {
+        puts $samples "$name $edge none"
+        continue
+      }
+      set period [get_property $capture period]
+      set last [lindex $points end]
+      set value [expr {[get_property $last arrival] - [get_property [lindex $points 0] arrival] \
+        - ([get_property $last required] - $period)}]
+      puts $samples [format "%s %s setup %s %.5f %s" $name $edge [get_name $capture] $value \
+        [get_full_name [get_property $end endpoint]]]
+    } else {
+      if {$launch eq ""} {
+        puts $samples "$name $edge none"
+        continue
+      }
+      set value [get_property [lindex $points end] arrival]
+      puts $samples [format "%s %s clock_to_output %s %.5f %s" $name $edge [get_name $launch] $value \
+        [get_full_name [get_property $end startpoint]]]
+    }
+  }
+}
+close $samples
+step_done samples
 
 # abstract, the same at every corner
 # Every layer that the block uses is blocked over the whole die, so the chip routes across it on

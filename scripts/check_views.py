@@ -11,6 +11,14 @@ from pathlib import Path
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?(.+?);")
 LIBERTY_TOKEN = re.compile(r'(\w+)\s*\(([^()]*)\)\s*([{;])|(\})|(\w+)\s*:\s*("[^"]*"|[^;{}]*?)\s*;')
 LEF_DIRECTION = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}
+SDC_COMMANDS = {
+    "create_clock", "create_generated_clock", "set_clock_groups", "set_clock_latency", "set_clock_transition",
+    "set_clock_uncertainty", "set_propagated_clock", "set_timing_derate", "set_case_analysis", "set_logic_zero",
+    "set_logic_one", "set_disable_timing", "set_driving_cell", "set_input_transition", "set_load", "set_input_delay",
+    "set_output_delay", "set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path", "group_path",
+    "set_max_transition", "set_max_fanout", "set_max_capacitance", "set_sense", "set_data_check", "current_design",
+    "set_units",
+}
 
 
 class Problems(list):
@@ -268,17 +276,36 @@ def check_gds(path, top, problems):
         problems.add(path, f"no structure {top}")
 
 
-def describe(path, top, role):
+def check_sdc(path, problems):
+    """A stand-alone SDC: plain SDC commands only, with a clock."""
+    text = Path(path).read_text()
+    if "create_clock" not in text:
+        problems.add(path, "creates no clock")
+    for number, line in enumerate(text.splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] not in SDC_COMMANDS:
+            problems.add(path, f"line {number}: not a plain SDC command: {words[0]}")
+        elif re.search(r"\[\s*(expr|set|source|proc)\b", line):
+            problems.add(path, f"line {number}: a Tcl computation in an argument")
+
+
+def describe(path, top, role, estimates):
     stem = Path(path).stem
     detail = stem[len(top) + 1:] if stem.startswith(top + "_") else ""
+    estimate = "; ESTIMATE: " + estimates[Path(path).name] if Path(path).name in estimates else ""
     return {
         "gds": "layout, GDSII stream",
         "netlist": "final netlist, fill cells left out",
         "lef": "abstract: size, pins on their layers, obstructions, antenna values",
         "liberty": f"timing model at {detail}, functional mode",
         "spef": f"parasitics at {detail}",
-        "sdc": f"constraints of the {detail} mode",
-    }[role]
+        "sdc": f"constraints of the {detail} mode, stand-alone, resolved on this layout",
+        "report": {"sdc_check": "worst slack under the hand-off SDC against the project's SDC",
+                   "liberty_check": "timing models against the router's timing of sample ports",
+                   "cell_audit": "cell audit of the final netlist, DEF and GDS"}.get(stem, "report"),
+    }[role] + estimate
 
 
 def main():
@@ -293,6 +320,8 @@ def main():
     parser.add_argument("--sdc", action="append", default=[])
     parser.add_argument("--timed", action="append", default=[], help="ports that need arcs against --clock")
     parser.add_argument("--clock", default="core_clk")
+    parser.add_argument("--report", action="append", default=[], help="a report that must end in PASS")
+    parser.add_argument("--estimate", action="append", default=[], help="file name of a view that rests on estimates")
     parser.add_argument("--manifest", help="list of the views with checksums, written when every check passes")
     args = parser.parse_args()
     timed = args.timed or ["din_*", "dout_*"]
@@ -301,7 +330,7 @@ def main():
     figures = []
     roles = [(args.netlist, "netlist"), (args.lef, "lef"), (args.gds, "gds")]
     roles += [(path, "liberty") for path in args.liberty] + [(path, "spef") for path in args.spef]
-    roles += [(path, "sdc") for path in args.sdc]
+    roles += [(path, "sdc") for path in args.sdc] + [(path, "report") for path in args.report]
     roles = [(path, role) for path, role in roles if path]
     present = set()
     for path, role in roles:
@@ -330,8 +359,26 @@ def main():
     if args.gds in present:
         check_gds(args.gds, args.top, problems)
     for path in args.sdc:
-        if path in present and "create_clock" not in Path(path).read_text():
-            problems.add(path, "creates no clock")
+        if path in present:
+            check_sdc(path, problems)
+    for path in args.report:
+        if path in present:
+            last = Path(path).read_text().strip().splitlines()[-1]
+            if not re.search(r"\bPASS\b", last):
+                problems.add(path, f"does not end in PASS: {last[:120]}")
+    reasons = {
+        "spef": "parasitics from the kit's one rule set, scaled to the corner",
+        "lib": "timed on parasitics scaled from the kit's one rule set",
+    }
+    estimates = {}
+    for name in args.estimate:
+        reason = reasons.get(Path(name).suffix.lstrip("."), "rests on estimates")
+        if name.endswith(".lib") and "fast" in name:
+            reason += ", SRAMs by the kit's -55 C view in place of -40 C"
+        estimates[name] = reason
+    named = {Path(path).name for path, role in roles}
+    for name in sorted(set(estimates) - named):
+        problems.add(name, "named as an estimate but not a view")
 
     for line in figures:
         print(line)
@@ -348,7 +395,7 @@ def main():
             digest = hashlib.sha256(Path(path).read_bytes()).hexdigest()
             name = Path(path).resolve()
             name = name.relative_to(folder) if name.is_relative_to(folder) else name
-            rows.append(f"{str(name):<34} {digest}  {describe(path, args.top, role)}")
+            rows.append(f"{str(name):<34} {digest}  {describe(path, args.top, role, estimates)}")
         Path(args.manifest).write_text("\n".join(rows) + "\n")
     print(f"check_views: PASS, {len(roles)} views")
     return 0
