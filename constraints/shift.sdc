@@ -26,6 +26,9 @@ set_case_analysis 1 [get_ports scan_en]
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
+# The restricted list leaves xor2, xnor2, a22oi, o21ai and nand3 in one drive only, so a long net
+# behind them can only be buffered, and the Liberty limit of 2.5 ns lets the repair leave it slow.
+set_max_transition 0.75 [current_design]
 
 # crossings
 # The clocks are not related while the chains shift either. Each crossing is bounded from its

@@ -35,12 +35,15 @@ set signal_wire_rc {2.07259E-03 1.73072E-04}
 set clock_wire_rc {2.48603E-03 1.44812E-04}
 
 # floorplan
-set utilization 62
-set growth 1.20
+# The routed cells came to 1.155 times the netlist's area with scan twins, and at 62% that gives
+# a die over the 5.05 mm2 limit, so the core is sized at 62.6%, the nearest that fits.
+set utilization 62.6
+set utilization_band {61.0 63.0}
+set growth 1.155
 set aspect 1.5
 set aspect_min 1.45
 set aspect_max 1.55
-set die_area_max 7000000
+set die_area_max 5050000
 set core_space_x 10.08
 set core_space_y 11.34
 set die_width [setting LAYOUT_DIE_WIDTH ""]
@@ -57,10 +60,11 @@ set macro_rows {
 }
 set bank_pattern {u_keystore\.u_bank\\?\[([0-9]+)\\?\]}
 set pool_pattern {u_entropy\.}
-set channel 96.0
-set gap_min 200.0
+set channel 120.0
+set gap_min 180.0
 set macro_halo 6.0
 set gap_blockage 1
+set channel_end 30.0
 
 # pins
 set pin_layer_horizontal Metal3
@@ -108,8 +112,9 @@ set share_classifier [list [setting LAYOUT_PYTHON python3] $root/scripts/share_c
 # placement
 set place_density 0.62
 set tie_pins {*/sg13g2_tielo/L_LO */sg13g2_tiehi/L_HI}
-set tie_separation 2.0
+set tie_separation 0.0
 set place_slack_target -0.32
+set load_placed_registers {u_seq.u_control_[ab].mix_select*}
 set setup_margin 0.0
 set slew_margin 10
 set cap_margin 10
@@ -148,15 +153,64 @@ proc read_libraries {} {
   }
 }
 
-proc set_wire_values {} {
-  foreach {layer resistance capacitance} $::layer_rc {
-    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+# The kit has one rule set. Its capacitance is taken 12% higher at the slow corner and 12% lower
+# at the fast one, as the sign-off's max and min RC, so that the flow times the same wires.
+set capacitance_scale {slow 1.12 fast 0.88}
+
+# estimates, for the named scenes or, with none, for the slow corner alone
+proc set_wire_values {{names {}}} {
+  set targets {}
+  if {$names eq ""} {
+    lappend targets {} [dict get $::capacitance_scale slow]
   }
-  foreach {via resistance} $::via_resistance {
-    set_layer_rc -via $via -resistance $resistance
+  foreach {name mode speed} $::scenes {
+    if {[lsearch -exact $names $name] >= 0} {
+      lappend targets [list -corner $name] [dict get $::capacitance_scale $speed]
+    }
   }
-  set_wire_rc -signal -resistance [lindex $::signal_wire_rc 0] -capacitance [lindex $::signal_wire_rc 1]
-  set_wire_rc -clock -resistance [lindex $::clock_wire_rc 0] -capacitance [lindex $::clock_wire_rc 1]
+  foreach {corner scale} $targets {
+    foreach {layer resistance capacitance} $::layer_rc {
+      set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}] {*}$corner
+    }
+    foreach {via resistance} $::via_resistance {
+      set_layer_rc -via $via -resistance $resistance {*}$corner
+    }
+    set_wire_rc -signal -resistance [lindex $::signal_wire_rc 0] \
+      -capacitance [expr {[lindex $::signal_wire_rc 1] * $scale}] {*}$corner
+    set_wire_rc -clock -resistance [lindex $::clock_wire_rc 0] \
+      -capacitance [expr {[lindex $::clock_wire_rc 1] * $scale}] {*}$corner
+  }
+}
+
+# extracted wires, the nominal file scaled for each scene's corner
+proc read_corner_spef {spef names} {
+  foreach speed {slow fast} {
+    set scaled [file rootname $spef]_$speed.spef
+    set source [open $spef]
+    set target [open $scaled w]
+    set unit 0
+    while {[gets $source line] >= 0} {
+      if {[regexp {^\*C_UNIT 1 PF} $line]} {
+        set line "*C_UNIT [dict get $::capacitance_scale $speed] PF"
+        set unit 1
+      }
+      puts $target $line
+      if {$unit} {
+        break
+      }
+    }
+    fcopy $source $target
+    close $source
+    close $target
+    if {!$unit} {
+      error "$spef has no capacitance unit of 1 PF to scale"
+    }
+    foreach {name mode scene_speed} $::scenes {
+      if {$scene_speed eq $speed && [lsearch -exact $names $name] >= 0} {
+        read_spef -corner $name $scaled
+      }
+    }
+  }
 }
 
 # clock tree, routing and finish
@@ -181,7 +235,9 @@ set macro_clock_pin A_CLK
 set macro_clock_slew 0.15
 set lone_clock_buffer sg13g2_buf_8
 set hold_margin 0.1
-set routed_hold_floor 0.08
+# The extracted wires time hold as the sign-off does at the fast corner, so the routed repair
+# keeps only a small margin where the estimates needed 0.1 ns.
+set routed_hold_margin 0.03
 
 # global and detailed routing
 set congestion_iterations 100

@@ -16,7 +16,7 @@ read_corner_libraries
 read_db $layout_dir/3_place.odb
 read_sdc -mode func $sdc
 define_scenes func_slow
-set_wire_values
+set_wire_values func_slow
 set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -109,6 +109,7 @@ step_done lone_clocks
 set ::clock_tree_built 1
 read_modes
 define_scenes {func_fast shift_slow shift_fast}
+set_wire_values [scene_names]
 estimate_parasitics -placement
 report_scenes tree $timing_report
 step_done constraints

@@ -18,7 +18,7 @@ read_db $layout_dir/5_route.odb
 set ::clock_tree_built 1
 read_modes
 define_scenes [scene_names]
-set_wire_values
+set_wire_values [scene_names]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -68,7 +68,7 @@ step_done write
 # extraction drops the router's patches, so the databases are written first
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $layout_dir/6_final.spef
-read_spef $layout_dir/6_final.spef
+read_corner_spef $layout_dir/6_final.spef [scene_names]
 report_scenes final $timing_report
 report_clock_skew > $layout_dir/reports/final_clocks.rpt
 report_clock_latency >> $layout_dir/reports/final_clocks.rpt

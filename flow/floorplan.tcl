@@ -69,9 +69,9 @@ if {$die_aspect < $aspect_min || $die_aspect > $aspect_max || $die_w * $die_h > 
 set report [open $layout_dir/reports/outline.rpt w]
 puts $report [format "flops                  %d" $flops]
 puts $report [format "cell area, scan twins  %.0f um2" $cell_area]
-puts $report [format "with growth %.2f       %.0f um2" $growth [expr {$cell_area * $growth}]]
+puts $report [format "with growth %.3f      %.0f um2" $growth [expr {$cell_area * $growth}]]
 puts $report [format "macro area             %.0f um2" $macro_area]
-puts $report [format "core target at %d%%     %.0f um2" $utilization $core_target]
+puts $report [format "core target at %.1f%%   %.0f um2" $utilization $core_target]
 puts $report [format "core                   %.2f x %.2f um, %.0f um2" $core_width $core_height [expr {$core_width * $core_height}]]
 puts $report [format "die                    %.2f x %.2f um, %.0f um2, aspect %.3f" $die_w $die_h [expr {$die_w * $die_h}] $die_aspect]
 if {$widened} {

@@ -14,7 +14,7 @@ LAYOUT_FLOORPLAN_SCRIPTS := flow/config.tcl flow/floorplan.tcl flow/macros.tcl f
   flow/scan_swap.tcl flow/pdn.tcl
 LAYOUT_PLACE_SCRIPTS := flow/config.tcl flow/place.tcl flow/scan_stitch.tcl scripts/share_classes.py
 
-.PHONY: floorplan place place-picture check-floorplan check-floorplan-selftest utilization
+.PHONY: floorplan place place-picture check-floorplan check-floorplan-selftest check-floorplan-band-selftest utilization
 
 floorplan: $(LAYOUT_DIR)/2_floorplan.odb
 place: $(LAYOUT_DIR)/3_place.odb
@@ -68,6 +68,21 @@ check-floorplan-selftest: $(LAYOUT_CHECK_DEF)
 	  echo "check-floorplan-selftest: the check passed din_ready on the wrong side"; exit 1; fi
 	@grep "din_ready is on the west side, not east" $(LAYOUT_DIR)/reports/check_floorplan_selftest.log
 	@echo "check-floorplan-selftest: the check failed on the wrong pin side, as it must"
+
+# the routed check must fail on an outline 4% wider and taller than the layout's, whose
+# utilization then falls under the band
+LAYOUT_BAND_DEF ?= $(LAYOUT_DIR)/6_final.def
+
+check-floorplan-band-selftest: $(LAYOUT_BAND_DEF)
+	@mkdir -p $(LAYOUT_DIR)/reports
+	awk '/^DIEAREA/ { printf "DIEAREA ( %d %d ) ( %d %d ) ;\n", $$3, $$4, $$7 * 1.04, $$8 * 1.04; next } { print }' \
+	  $(LAYOUT_BAND_DEF) > $(LAYOUT_DIR)/reports/band_selftest.def
+	@if $(LAYOUT_PYTHON) scripts/check_floorplan.py $(LAYOUT_DIR)/reports/band_selftest.def \
+	    > $(LAYOUT_DIR)/reports/check_floorplan_band_selftest.log 2>&1; then \
+	  echo "check-floorplan-band-selftest: the check passed an outline 4% too large"; exit 1; fi
+	@grep "under the band" $(LAYOUT_DIR)/reports/check_floorplan_band_selftest.log
+	@rm -f $(LAYOUT_DIR)/reports/band_selftest.def
+	@echo "check-floorplan-band-selftest: the check failed on the outline that is too large, as it must"
 
 FORCE:
 

@@ -57,11 +57,19 @@ set spine [list [expr {[dict get $row_y S2] + $macro_height}] [dict get $row_y N
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# the placer fills the gap columns of the bands, which carry the pins and the bank buses
+# The placer fills the gap columns of the bands, which carry the pins and the bank buses. The
+# ends of the channels next to them are kept free too, because every bus of the middle banks turns
+# there and the registers that crowd them leave too few Metal3 tracks.
 if {$gap_blockage} {
   foreach gap [list $gap_west $gap_east] {
     foreach band [list [list $core_lly [lindex $spine 0]] [list [lindex $spine 1] $core_ury]] {
       create_blockage -region [list [lindex $gap 0] [lindex $band 0] [lindex $gap 1] [lindex $band 1]] -soft
+    }
+    foreach {lower upper} {S1 S2 N2 N1} {
+      set low [expr {[dict get $row_y $lower] + $macro_height}]
+      set high [dict get $row_y $upper]
+      create_blockage -region [list [expr {[lindex $gap 0] - $channel_end}] $low [lindex $gap 0] $high] -soft
+      create_blockage -region [list [lindex $gap 1] $low [expr {[lindex $gap 1] + $channel_end}] $high] -soft
     }
   }
 }

@@ -7,16 +7,18 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails, Metal5 across the core and the macros, TopMetal1 as the block pins
+# rails and TopMetal1, which carries the block pins
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer Metal5 -width $strap5_width -pitch $strap5_pitch -offset $strap5_offset
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch -offset $top_strap_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
-# the macros' Metal4 supply pins take vias to the Metal5 straps above them
-define_pdn_grid -name macros -macro -cells [join $macro_masters |] -grid_over_boundary
+# The macros' Metal4 supply pins take vias to Metal5 straps over the macros alone. Over the logic
+# the rails reach TopMetal1 directly, and Metal5 is left to the horizontal signal wires that the
+# channels need.
+define_pdn_grid -name macros -macro -cells [join $macro_masters |]
+add_pdn_stripe -grid macros -layer Metal5 -width $strap5_width -pitch $strap5_pitch -offset $strap5_offset
 add_pdn_connect -grid macros -layers {Metal4 Metal5}
+add_pdn_connect -grid macros -layers {Metal5 TopMetal1}
 
 pdngen

@@ -34,6 +34,42 @@ step_done tie_cells
 global_placement -timing_driven -routability_driven -density $place_density
 step_done timing_placement
 
+# The copies of the round-mux select take their next value from the sequencer but drive a byte
+# position of the state each, so the placer leaves them by the sequencer, behind long buffer
+# trees. Each is moved to the median of its loads.
+set block [ord::get_db_block]
+set moved_registers 0
+foreach inst [$block getInsts] {
+  if {![string match $load_placed_registers [$inst getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set box [[$load getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+  if {[llength $xs] == 0} {
+    error "[$inst getName] drives no load"
+  }
+  set middle [expr {[llength $xs] / 2}]
+  $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+  incr moved_registers
+}
+if {$moved_registers == 0} {
+  error "no register matches $load_placed_registers"
+}
+puts "registers placed by their loads: $moved_registers"
+step_done load_placement
+
 # the scan ports are held by case analysis in the functional mode, which would leave them unbuffered
 estimate_parasitics -placement
 foreach {port value} $case_ports {

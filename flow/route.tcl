@@ -17,7 +17,7 @@ read_db $layout_dir/4_cts.odb
 set ::clock_tree_built 1
 read_modes
 define_scenes [scene_names]
-set_wire_values
+set_wire_values [scene_names]
 set_routing_layers -signal $signal_layers
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -153,7 +153,7 @@ proc save_and_extract {label} {
   write_def $layout_dir/5_route.def
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $layout_dir/5_route.spef
-  read_spef $layout_dir/5_route.spef
+  read_corner_spef $layout_dir/5_route.spef [scene_names]
   report_scenes $label $timing_report
 }
 save_and_extract route
@@ -162,12 +162,12 @@ step_done extraction
 # The estimates put more delay on short wires than extraction finds, which takes most of the
 # hold margin at the fast corner. Where too little is left, hold is repaired again on the
 # extracted wires and the changed nets are routed anew.
-if {[worst_slack -min] < $routed_hold_floor || [worst_slack -max] < 0} {
+if {[worst_slack -min] < $routed_hold_margin || [worst_slack -max] < 0} {
   global_route -start_incremental
   if {[worst_slack -max] < 0} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
   }
-  repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+  repair_timing -hold -hold_margin $routed_hold_margin -skip_pin_swap
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   detailed_placement
   file delete $congestion_report

@@ -11,7 +11,7 @@ from pathlib import Path
 from utilization import ROOT, lef_paths, measure, placed_box, read_def, read_lef, read_settings
 
 SETTINGS = [
-    "kit", "tech_lef", "macro_masters", "utilization", "aspect_min", "aspect_max", "die_area_max",
+    "kit", "tech_lef", "macro_masters", "utilization", "utilization_band", "aspect_min", "aspect_max", "die_area_max",
     "core_space_x", "core_space_y", "macro_rows", "bank_pattern", "pool_pattern", "channel",
     "gap_min", "macro_halo", "pin_layer_horizontal", "pin_layer_vertical", "pins_west", "pins_east",
     "pins_north_west_gap", "pins_north_east_gap", "pins_south_west_gap", "pins_south_east_gap",
@@ -66,8 +66,12 @@ def check_outline(check, layout, settings, masters):
     result = measure(layout, masters, settings)
     check.note("utilization", f"{result['utilization']:.2f} % of the core, cells {result['cell_area']:.0f} um2, "
                f"macros {result['macro_area']:.0f} um2")
-    if result["utilization"] > float(settings["utilization"]):
-        check.fail("utilization", f"{result['utilization']:.2f} % over the {settings['utilization']} % target")
+    low, high = (float(value) for value in settings["utilization_band"].split())
+    if result["utilization"] > high:
+        check.fail("utilization", f"{result['utilization']:.2f} % over the band of {low} to {high} %")
+    # the clock tree and the routed repairs still add cells after placement
+    if layout["routed"] and result["utilization"] < low:
+        check.fail("utilization", f"{result['utilization']:.2f} % under the band of {low} to {high} %")
 
 
 def find_macros(check, layout, settings, masters):

@@ -129,6 +129,8 @@ def read_def(path):
             "vias": set(re.findall(r"\)\s+(?!NEW\b|RECT\b|MASK\b|VIRTUAL\b)([A-Za-z]\w*)", routing)),
         }
 
+    layout["routed"] = any(net["layers"] for net in layout["nets"].values())
+
     for item in statements(section("SPECIALNETS")):
         name = item.split()[0]
         wires = set()
