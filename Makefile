@@ -156,7 +156,7 @@ CI_DIR = $(BUILD)/ci
 TESTS = model-test sim-rtl signoff-function synth eq eq-selftest audit-selftest check-copies check-copies-selftest \
         place eq-place check-floorplan check-floorplan-selftest utilization audit-place signoff-early \
         final-checks check-floorplan-band-selftest netlist-cones-selftest check-scan-shares-selftest scan-shift-selftest \
-        netlist-four-state-selftest signoff-routed
+        netlist-four-state-selftest fault-campaign-netlist-selftest signoff-routed
 
 # make stops at the first failure, so reaching the end means every step passed
 test: $(TESTS)
@@ -226,8 +226,12 @@ EQ_FINAL_DIR = $(BUILD)/eq_final
 signoff: signoff-run final-checks fault-campaign fault-campaign-netlist views views-selftest
 	@echo "signoff: the sign-off command and the project's checks finished; see $(SIGNOFF_OUT)/report.json"
 
+# SIGNOFF_RUN_ARGS=--record writes the run's figures to runs/signoff.csv, and --release applies
+# the release bars
+SIGNOFF_RUN_ARGS ?=
+
 signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) -j 12 --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j 12 --out $(SIGNOFF_OUT) $(SIGNOFF_RUN_ARGS)
 
 final-checks: $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_GDS) audit eq-final clock-report netlist-four-state scan-shift \
               netlist-cones check-scan-shares

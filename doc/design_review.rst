@@ -37,8 +37,10 @@ run that covers it. A row whose cover is marked *planned* has no test in the rep
        runs that hung until a reset (input buffer read state, one key store write slot bit) and 10
        flips of the sequencer's faulted mark that zeroed a correct block without ``alarm``, the
        input framing, the key beat's slot number and the faulted marks are now held for each copy
-       and compared, and round key 0 is read on a fixed step count from the slot lookup. The
-       campaign on this change is not yet recorded in a run.
+       and compared, and round key 0 is read on a fixed step count from the slot lookup. On that
+       RTL (commit 00b29de) the campaign gives 0 wrong, 0 hung and 0 detected without ``alarm`` of
+       7455 runs (run 13). The same flips in the final netlist (``make fault-campaign-netlist``)
+       are listed under R2-2.
    * - DR-3
      - After reset the keystream generators start from a known state, so the first block's masks
        are known.
@@ -50,9 +52,10 @@ run that covers it. A row whose cover is marked *planned* has no test in the rep
        ``key_slot`` within the port budgets.
      - serious
      - Valid and loading bits per slot, bound blocks finish with the old key, the load waits for
-       them, ``key_ready`` and ``din_ready`` are flip-flop outputs.
+       them. ``key_ready`` is a flip-flop output, and ``din_ready`` the AND of two flip-flops, one
+       for each control copy, with no path from an input.
      - Bench runs ``keyload`` and ``nokey``. Port timing of ``din_ready`` and ``key_ready`` in the
-       placement run and in the sign-off run on the routed design (run 6), where no port path fails.
+       sign-off runs on the routed design (run 6, and run 13 on the 5.05 mm2 outline: DINKEY).
    * - DR-5
      - A reset of one domain alone leaves a crossing half-reset, so a toggle or FIFO pointer shows a
        transfer that never happened.
@@ -75,9 +78,12 @@ run that covers it. A row whose cover is marked *planned* has no test in the rep
    * - DR-8
      - Sizing the core before the scan swap and the clock tree puts utilization near 70%.
      - serious
-     - The core is sized from each flop at its scan twin's placed area, plus 20%.
-     - ``scripts/utilization.py`` on the placed and routed designs, in CI: 57.8% placed (run 2),
-       59.9% routed (run 6), 59.7% routed after the fault fixes (run 9).
+     - The core is sized from each flop at its scan twin's placed area, times a growth measured
+       on the routed design (1.155 in run 12), and the floorplan check fails on a routed
+       utilization outside 61 to 63%.
+     - ``scripts/utilization.py`` and ``scripts/check_floorplan.py`` on the placed and routed
+       designs, in CI: 57.8% placed (run 2), 59.9% routed (run 6), 59.7% routed after the fault
+       fixes (run 9), 62.32% routed on the 5.05 mm2 outline (run 13).
    * - DR-9
      - The kit's SRAM fast views are at -55 C, the cells' at -40 C.
      - note
@@ -99,12 +105,27 @@ run that covers it. A row whose cover is marked *planned* has no test in the rep
        stage and 7071 other endpoints, and its self-test must report three netlists joined on
        purpose. The check is structural. The security of each cone still rests on the proofs of
        ``model/probing.py`` over the RTL cones, which cover the lane, linear layer and checker
-       stages modelled there and not every cone. The scan multiplexer is taken as held by
-       ``scan_en`` at 0, so a flip-flop's scan neighbour is not counted in its cone, and the
-       clock, reset and scan logic is not checked. *Open*: under the glitch-extended model each
-       scan flip-flop's multiplexer also sees its chain neighbour, which for 14,204 of the 14,798
-       flop-to-flop links lies outside the RTL cone, and the chain order, set by location, does
-       not keep the shares of one value apart (``signoff/pending``).
+       stages modelled there and not every cone. ``scripts/check_scan_shares.py``
+       (``make check-scan-shares``, in ``make final-checks`` and CI) traces every scan chain of the
+       final netlist and gives each flip-flop the share class of its RTL register from the table in
+       ``scripts/share_classes.py``, and the layout stitches the chains by the same classes. It
+       fails on a link between flip-flops of different shares, and on a link into a flip-flop whose
+       D cone holds more than one class (the products p01 and p10, the set B words loaded from
+       z0B and d, the input beats joined with k0_data, the check sides, the output word and the
+       alarm) where the neighbour and the cone together hold both shares of one set. Such a
+       flip-flop may follow only its own group or a flip-flop that holds no share. Its self-test
+       must report exactly the links that two swaps make (a0 with a1, and a1 into p01). On the final
+       netlist of run 13, 0 of 14,798 links join two shares, where 5,016 did with chains ordered by
+       location alone. Together, the two checks cover one glitch-extended probe on any gate or scan
+       multiplexer of the final netlist, as far as the share classes describe the values, and on
+       the assumption that different values have independent masks. Not covered: a register's
+       transition between consecutive values, which includes the links allowed within one word
+       register (a key store word joins its next share at D to its current one at the neighbour);
+       the round key registers of the state, which may follow a register of their own share that
+       holds another value although their D cone carries both shares of a round key in turn;
+       groups allowed to follow their own group although their cone holds both shares of a set;
+       glitches of the scan multiplexers while ``scan_en`` changes; coupling between routed wires;
+       and the clock, reset and scan enable logic.
    * - R2-2
      - Synthesis may merge the two copies of the control, which are equal without a fault, and
        remove the detection.
@@ -112,8 +133,15 @@ run that covers it. A row whose cover is marked *planned* has no test in the rep
      - Registers are kept by the synthesis script.
      - ``scripts/check_copies.py`` on the synthesized, placed and final netlists
        (``make check-copies``, ``make final-checks``), including the output sequencers, the check's
-       flags and the key store's slot bits, with a self-test that merges one copy away. *Planned*:
-       the fault campaign on the netlist.
+       flags and the key store's slot bits, with a self-test that merges one copy away. The fault
+       campaign also runs on the final netlist (``make fault-campaign-netlist``,
+       ``scripts/fault_netlist.py``, in ``make signoff``). Its targets are the flip-flops and clock
+       gates that the copies check pairs between the two control copies and that the RTL campaign
+       lists as control, found by name in the netlist. A flip-flop's output net is forced to the
+       inverted value until the cell next stores, and a gate's latch across one clock edge, and
+       each block is judged as in the RTL campaign. Run 13: NETFAULT. Its self-test ties
+       ``dout_fault`` low in a copy of the netlist and passes only when the campaign reports the
+       flipped runs as failures.
    * - R2-3
      - A block that arrives while its slot is loading receives the old round key 0 and then the
        new rounds 1 to 10.

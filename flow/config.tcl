@@ -119,6 +119,7 @@ set setup_margin 0.0
 set slew_margin 10
 set cap_margin 10
 set case_ports {scan_en 0 test_mode 0}
+set port_buffer_pattern sg13g2_buf_*
 
 # restricted cell views from the library step, macro views from the kit
 proc find_view {pattern fallback} {
@@ -304,6 +305,19 @@ proc scene_names {} {
     lappend names $name
   }
   return $names
+}
+
+# The scan ports are held by case analysis in the functional mode, which leaves the trees behind
+# them untimed, so the electrical repair runs with them free there.
+proc repair_electrical {} {
+  set_mode func
+  foreach {port value} $::case_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+  foreach {port value} $::case_ports {
+    set_case_analysis $value [get_ports $port]
+  }
 }
 
 # entries of a router report, gcell edges over capacity or rule violations

@@ -116,7 +116,7 @@ if {$missed} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
   repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 }
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_electrical
 detailed_placement
 file delete $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report
@@ -160,15 +160,15 @@ save_and_extract route
 step_done extraction
 
 # The estimates put more delay on short wires than extraction finds, which takes most of the
-# hold margin at the fast corner. Where too little is left, hold is repaired again on the
-# extracted wires and the changed nets are routed anew.
-if {[worst_slack -min] < $routed_hold_margin || [worst_slack -max] < 0} {
+# hold margin at the fast corner. Where too little is left, or a slew is over its limit, the
+# extracted wires are repaired again and the changed nets are routed anew.
+if {[worst_slack -min] < $routed_hold_margin || [worst_slack -max] < 0 || [sta::max_slew_violation_count] > 0} {
   global_route -start_incremental
   if {[worst_slack -max] < 0} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
   }
   repair_timing -hold -hold_margin $routed_hold_margin -skip_pin_swap
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_electrical
   detailed_placement
   file delete $congestion_report
   global_route -end_incremental -congestion_report_file $congestion_report
