@@ -122,14 +122,17 @@ $(EQ_RESULT): $(EQ_DIR)/inputs.sha256
 	$(EQ_JOB_COMMAND)
 	cp $(EQ_DIR)/verdict.txt $@
 
-# The check must see a changed netlist: one AND gate of the synthesized netlist becomes an OR
-# gate, and the self-test passes only when the check then fails, with a verdict of not equivalent
-# (exit 1) or with no proof (exit 2); a refused job or a tool that could not run fails it.
+# The check must see a changed netlist: one AND gate of the register port's core half becomes an
+# OR gate, and the self-test passes only when the check then fails, with a verdict of not
+# equivalent (exit 1) or with no proof (exit 2); a refused job or a tool that could not run fails
+# it. The first AND gate of the netlist, in a keystream generator, kept the search busy for over
+# ten minutes.
 EQ_SELFTEST_DIR = $(EQ_DIR)/selftest
 
 eq-selftest: $(SYNTH_NETLIST)
 	mkdir -p $(EQ_SELFTEST_DIR)
-	sed '0,/sg13g2_and2_2 /s//sg13g2_or2_2 /' $(SYNTH_NETLIST) > $(EQ_SELFTEST_DIR)/changed.v
+	$(PYTHON) scripts/swap_gate.py $(SYNTH_NETLIST) $(EQ_SELFTEST_DIR)/changed.v --master sg13g2_and2_2 \
+	  --to sg13g2_or2_2 --near 'u_regs\.u_core\.'
 	! cmp -s $(SYNTH_NETLIST) $(EQ_SELFTEST_DIR)/changed.v
 	$(call eq_job_command,$(EQ_SELFTEST_DIR)/run,$(EQ_SELFTEST_DIR)/changed.v); status=$$?; \
 	if [ $$status -eq 1 ] || [ $$status -eq 2 ]; then echo "equivalence self-test: PASS (exit $$status)"; else echo "equivalence self-test: FAIL (exit $$status)"; exit 1; fi
