@@ -343,13 +343,13 @@ VIEWS_THREADS = 3
 VIEWS_MODES = func shift
 VIEWS_TIMED_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 # The port-budget procedures pick the reference register nearest the mean clock arrival at each
-# corner, and the hand-off SDC names the slow corner's, so the fast corner may differ by the gap
-# between the two registers' latencies (8.7 ps of hold on the run 11 layout).
-VIEWS_SDC_TOLERANCE = 0.01
+# corner, so each mode has a hand-off SDC for each timed corner. With one SDC a mode, resolved at
+# the slow corner, the fast corner's setup differed by 11.9 ps on the run 13 layout.
+VIEWS_SDC_TOLERANCE = 0.001
 VIEWS_LIBERTY_TOLERANCE = 0.02
 VIEWS_LIBERTY = $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
 VIEWS_SPEF = $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
-VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIMED_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).sdc))
 VIEWS_REPORTS = $(VIEWS_DIR)/sdc_check.txt $(VIEWS_DIR)/liberty_check.txt $(VIEWS_DIR)/cell_audit.txt
 VIEWS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_SDC) \
         $(VIEWS_REPORTS) $(VIEWS_DIR)/manifest.txt
@@ -383,9 +383,8 @@ $(VIEWS_WORK)/inputs.sha256: $(VIEWS_LAYOUT_DIR)/6_final.odb $(VIEWS_LAYOUT_DIR)
 	$(call stamp,$(VIEWS_INPUTS),$(PNR_VERSION) $(VIEWS_ENV) $(CORNERS) $(VIEWS_MODES) $(VIEWS_TIMED_CORNERS) \
 	  $(VIEWS_SDC_TOLERANCE) $(VIEWS_LIBERTY_TOLERANCE))
 
-# The first corner's session also writes the abstract. Each mode's SDC is resolved at the first
-# timed corner and then timed against the project's at every timed corner, three sessions at a
-# time on one thread each.
+# The first corner's session also writes the abstract. Each mode's SDC is resolved at each timed
+# corner and then timed against the project's there, three sessions at a time on one thread each.
 $(VIEWS) &: $(VIEWS_WORK)/inputs.sha256
 	$(if $(PNR_RUN),,$(error PNR_RUN is not set: tools/tools.mk names the router))
 	rm -f $(VIEWS) $(VIEWS_TIMING)
@@ -396,13 +395,13 @@ $(VIEWS) &: $(VIEWS_WORK)/inputs.sha256
 	    > $(VIEWS_WORK)/logs/$$corner.log 2>&1 || { tail -20 $(VIEWS_WORK)/logs/$$corner.log; exit 1; }; \
 	  grep "views stage" $(VIEWS_WORK)/logs/$$corner.log; \
 	done
-	@for mode in $(VIEWS_MODES); do \
-	  echo "VIEWS_MODE=$$mode VIEWS_CORNER=$(firstword $(VIEWS_TIMED_CORNERS)) VIEWS_ROLE=resolve"; \
-	done | xargs -P $(VIEWS_THREADS) -I JOB sh -c 'env JOB $(VIEWS_SESSION) > $(VIEWS_WORK)/logs/$$(echo JOB | tr " =" "_-").log 2>&1 \
+	@for mode in $(VIEWS_MODES); do for corner in $(VIEWS_TIMED_CORNERS); do \
+	  echo "VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_ROLE=resolve"; \
+	done; done | xargs -P $(VIEWS_THREADS) -I JOB sh -c 'env JOB $(VIEWS_SESSION) > $(VIEWS_WORK)/logs/$$(echo JOB | tr " =" "_-").log 2>&1 \
 	  || { echo "views: JOB failed, see $(VIEWS_WORK)/logs"; exit 255; }'
 	@for mode in $(VIEWS_MODES); do for corner in $(VIEWS_TIMED_CORNERS); do \
 	  echo "VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_ROLE=project"; \
-	  echo "VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_ROLE=handoff VIEWS_SDC=$(abspath $(VIEWS_DIR))/$(TOP)_$$mode.sdc"; \
+	  echo "VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_ROLE=handoff VIEWS_SDC=$(abspath $(VIEWS_DIR))/$(TOP)_$${mode}_$$corner.sdc"; \
 	done; done | xargs -P $(VIEWS_THREADS) -I JOB sh -c 'env JOB $(VIEWS_SESSION) > $(VIEWS_WORK)/logs/$$(echo JOB | cut -d" " -f1-3 | tr " =" "_-").log 2>&1 \
 	  || { echo "views: JOB failed, see $(VIEWS_WORK)/logs"; exit 255; }'
 	@cat $(VIEWS_WORK)/logs/VIEWS_MODE-*.log | grep "views timing"
@@ -431,12 +430,12 @@ views-selftest: $(VIEWS)
 	sed '/^  PIN din_valid$$/,/^  END din_valid$$/d' $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_SELFTEST)/$(TOP).lef
 	$(VIEWS_DROP_ARCS) $(firstword $(VIEWS_LIBERTY)) > $(VIEWS_SELFTEST)/$(TOP).lib
 	: > $(VIEWS_SELFTEST)/$(TOP).spef
-	{ echo "source $(SIGNOFF_DIR)/sdc.tcl"; cat $(VIEWS_DIR)/$(TOP)_func.sdc; } > $(VIEWS_SELFTEST)/$(TOP)_sourcing.sdc
-	sed 's/^set_clock_uncertainty -setup 0.2 /set_clock_uncertainty -setup 0.3 /' $(VIEWS_DIR)/$(TOP)_func.sdc \
+	{ echo "source $(SIGNOFF_DIR)/sdc.tcl"; cat $(VIEWS_DIR)/$(TOP)_func_$(firstword $(VIEWS_TIMED_CORNERS)).sdc; } > $(VIEWS_SELFTEST)/$(TOP)_sourcing.sdc
+	sed 's/^set_clock_uncertainty -setup 0.2 /set_clock_uncertainty -setup 0.3 /' $(VIEWS_DIR)/$(TOP)_func_$(firstword $(VIEWS_TIMED_CORNERS)).sdc \
 	  > $(VIEWS_SELFTEST)/$(TOP)_func.sdc
 	! cmp -s $(VIEWS_SELFTEST)/$(TOP).lef $(VIEWS_DIR)/$(TOP).lef
 	! cmp -s $(VIEWS_SELFTEST)/$(TOP).lib $(firstword $(VIEWS_LIBERTY))
-	! cmp -s $(VIEWS_SELFTEST)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_func.sdc
+	! cmp -s $(VIEWS_SELFTEST)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_func_$(firstword $(VIEWS_TIMED_CORNERS)).sdc
 	@if $(VIEWS_CHECK) --lef $(VIEWS_SELFTEST)/$(TOP).lef > $(VIEWS_SELFTEST)/lef.log 2>&1; then \
 	  echo "views-selftest: the check passed a LEF without din_valid"; exit 1; fi
 	@grep "no pin din_valid" $(VIEWS_SELFTEST)/lef.log

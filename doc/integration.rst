@@ -76,17 +76,18 @@ reach each pin from outside the die edge on the pin's own layer.
 Power
 -----
 
-``VDD`` and ``VSS`` are the block's TopMetal1 straps, 37 for each rail, which run north to south
+``VDD`` and ``VSS`` are the block's TopMetal1 straps, 36 for each rail, which run north to south
 over the core's height (2.2 um wide, at the pitch and offset of ``flow/config.tcl``). The block
 itself has no TopMetal2. The chip's TopMetal2 grid runs east to west across the block and joins
 every strap of its rail through TopVia2 where the two cross, so each strap must be crossed by at
 least one TopMetal2 line of its rail.
 
 The specification allows 3% static IR drop on each rail. Sign-off measures the block alone with
-ideal supplies on its TopMetal1 straps, so the 3% is the block's own share and the drop of the chip's
-TopMetal2 grid and of everything above it comes on top. Run 11 passed this limit, but its record
-does not give the drop, so the share that the block uses is still to be read from the sign-off
-report of the next run.
+ideal supplies on its TopMetal1 straps, so the drop of the chip's TopMetal2 grid and of everything
+above it comes on top of the block's own. The block uses a small share of the 3% (figures table),
+which leaves nearly all of it to the chip's grid. Over the logic the rails join TopMetal1 directly
+through via stacks, and Metal5 carries straps over the macros only, so the chip may not rely on a
+Metal5 grid inside the block.
 
 Clocks
 ------
@@ -277,8 +278,9 @@ and Liberty files also say in a comment at their head that they rest on estimate
    * - ``chirk_aes_fast_1p32V_m40C.lib``, ``.spef``
      - timing model in functional mode and parasitics
      - yes, parasitics scaled, SRAMs at -55 C
-   * - ``chirk_aes_func.sdc``, ``chirk_aes_shift.sdc``
-     - stand-alone constraints of each mode, with resolved values
+   * - ``chirk_aes_func_slow_1p08V_125C.sdc``, ``chirk_aes_func_fast_1p32V_m40C.sdc``,
+       ``chirk_aes_shift_slow_1p08V_125C.sdc``, ``chirk_aes_shift_fast_1p32V_m40C.sdc``
+     - stand-alone constraints of each mode and timed corner, with resolved values
      - no, but valid for this layout only
    * - ``sdc_check.txt``, ``liberty_check.txt``, ``cell_audit.txt``
      - the checks of the views, below
@@ -320,7 +322,7 @@ the chip's own cell derates apply to them.
 
 The models do not cover the following:
 
-* scan shift, which is timed only on the flat layout with ``chirk_aes_shift.sdc``
+* scan shift, which is timed only on the flat layout with the ``chirk_aes_shift_*.sdc`` files
 * ``scan_en`` and ``test_mode``, which are held low, the unread inputs ``cfg_addr[1:0]`` and
   ``cfg_wdata[31:16]``, and the scan ports without a chain, so these ports have no arc
 * recovery and removal at the reset ports, which carry only the one-period bound of their
@@ -328,10 +330,14 @@ The models do not cover the following:
 * path exceptions with ``-through`` or ``-to``, which the model leaves out. The block has such
   exceptions only between its own registers, so no port arc depends on them.
 
-The SDC of each mode is written by reading the project's constraints in the router with the final
-netlist and the slow SPEF and recording every constraint command with its resolved arguments, so
-it holds no ``source``, procedure or computation, and it keeps the comments of the project's
-constraints. It needs nothing but the block's netlist, or its models.
+The SDC of each mode and corner is written by reading the project's constraints in the router with
+the final netlist and that corner's SPEF and recording every constraint command with its resolved
+arguments, so it holds no ``source``, procedure or computation, and it keeps the comments of the
+project's constraints. It needs nothing but the block's netlist, or its models. There is one for
+each timed corner because the port budgets count from the register nearest the mean clock arrival,
+which is another register at the fast corner than at the slow one. A single SDC resolved at the
+slow corner read the fast corner's setup 11.9 ps apart from the project's constraints on the
+run 13 layout.
 
 ``make views`` fails on any of the following:
 
@@ -340,11 +346,9 @@ constraints. It needs nothing but the block's netlist, or its models.
 * a model or SPEF lacks a port, or a model has no setup and hold check on a ``din_*`` input or no
   clock-to-output arc on a ``din_*`` or ``dout_*`` output
 * a hand-off SDC holds a line that is not a plain SDC command
-* the worst setup or hold slack under a hand-off SDC differs by more than 0.01 ns from that under
-  the project's constraints, in either mode at the slow or fast corner, or the constraints that the
-  timer holds after reading the two differ at the slow corner (``sdc_check.txt``). The SDC names
-  the reference register of the slow corner, and the project's constraints choose one at each
-  corner, so at the fast corner the two can differ by the gap between two registers' latencies.
+* the worst setup or hold slack under a hand-off SDC differs by more than 0.001 ns from that under
+  the project's constraints, in its mode and corner, or the constraints that the timer holds after
+  reading the two differ at the slow corner (``sdc_check.txt``)
 * a setup or clock-to-output arc of the model differs by more than 0.02 ns from the router's timing
   of the same port on the flat layout with the corner's SPEF, for samples of the west, east, north
   and south ports at every corner (``liberty_check.txt``)

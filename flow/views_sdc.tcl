@@ -191,8 +191,8 @@ if {$role eq "resolve"} {
   foreach clock [all_clocks] {
     lappend means [format "%s %.3f ns" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
   }
-  set target [open $views_dir/${top}_$mode.sdc w]
-  puts $target "# $top, $mode mode, written by flow/views_sdc.tcl from [file tail $mode_sdc] on the final layout"
+  set target [open $views_dir/${top}_${mode}_$view_corner.sdc w]
+  puts $target "# $top, $mode mode at $view_corner, written by flow/views_sdc.tcl from [file tail $mode_sdc] on the final layout"
   puts $target "# ([file tail $layout_dir]/6_final.odb, parasitics at $view_corner). Regenerate it, never edit it."
   puts $target "#"
   puts $target "# Every value is resolved, for the routed block with its netlist and SPEF and its clocks propagated."
