@@ -5,7 +5,7 @@ The block is a rectangle, wider than it is tall, with the twelve SRAM macros in 
 north and south edges and the logic in the spine between them. The data ports sit on the west and
 east edges at the height of the spine, and the key, entropy, register and test ports sit on the
 north and south edges in the gap columns between the macros. The settings named below are those of
-``flow/config.tcl``. The figures are those of run 13 (commit ec3398b), whose layout the whole
+``flow/config.tcl``. The figures are those of run 13 (commit 12463dd), whose layout the whole
 sign-off judged, and the attempts that led to it are in run 12.
 
 Outline
@@ -20,8 +20,8 @@ tie cells, plus the macros. It stops when the die would exceed ``die_area_max``.
 The growth is measured, not assumed. With the 0.75 ns transition limit and the sign-off's
 parasitics in the repairs, the routed cells of the last attempt of run 12 came to 1.155 times the
 cell area with scan twins. At 62% that gives a die of 5.09 mm2, over the limit, so the core is sized
-at 62.6%, the lowest utilization whose die fits. The routed design then measures 62.32%, since its
-growth came to 1.148.
+at 62.6%, the lowest utilization whose die fits. The routed design then measures 62.24%, since its
+growth came to 1.146.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +45,7 @@ growth came to 1.148.
    * - aspect (width over height)
      - 1.499
    * - routed cells (run 13)
-     - 2,004,703 um2, utilization 62.32%
+     - 2,000,677 um2, utilization 62.24%
 
 The core is inset by 10.08 um on the west and east (21 sites) and 11.34 um on the north and south
 (3 rows), so its corner lies on the site grid, the row grid and the 0.42 um Metal1 track pitch. Its
@@ -275,13 +275,13 @@ once more. The target is a worst setup slack of -0.32 ns or better under ideal c
    * - result (run 13)
      - value
    * - worst setup slack
-     - 0.231 ns
+     - 0.242 ns
    * - total negative slack
      - 0 ns
    * - floorplan stage
      - 2 s
    * - placement stage
-     - 41 s, of which 13 s global placement, 11 s tie cells, 9 s setup repair, 4 s routing
+     - 47 s, of which 16 s global placement, 13 s tie cells, 9 s setup repair, 3 s routing
        estimate
 
 Stages and checks

@@ -16,26 +16,27 @@ Figures of the current layout
      - value
      - source
    * - die
-     - 2796.48 x 1867.32 um (5.22 mm2, aspect 1.498)
-     - run 11, ``runs/signoff.csv`` and the abstract
+     - 2748.96 x 1833.30 um (5.04 mm2, aspect 1.499)
+     - run 13, ``runs/signoff.csv`` and the abstract
    * - setup and hold slack, worst mode and corner
-     - 0.009 ns and 0.108 ns
-     - run 11, ``runs/signoff.csv``
-   * - power at the sustained workload
-     - 158.1 mW
-     - run 11, ``runs/signoff.csv``
-   * - static IR drop of each rail
-     - within the 3% limit (the drop itself was not recorded)
-     - run 11, sign-off check ``ir``
-   * - mean clock arrival at the registers, slow corner
-     - ``core_clk`` 1.804 ns, ``cfg_clk`` 0.484 ns, ``trng_clk`` 0.751 ns
-     - views step on the run 11 layout, header of ``chirk_aes_func.sdc``
+     - 0.233 ns and 0.086 ns
+     - run 13, ``runs/signoff.csv``
+   * - power at the sustained workload, typical corner
+     - 164.9 mW
+     - run 13, ``runs/signoff.csv``
+   * - static IR drop of each rail, block alone
+     - VDD 0.12% (1.5 mV), VSS 0.27% (3.3 mV), of the 3% limit
+     - run 13, sign-off check ``ir``
+   * - mean clock arrival at the registers
+     - slow corner: ``core_clk`` 1.923 ns, ``cfg_clk`` 0.452 ns, ``trng_clk`` 0.741 ns; fast
+       corner: 0.755, 0.183 and 0.294 ns
+     - views step on the run 13 layout, headers of the hand-off SDCs
    * - scan chains
-     - 29, of 66 to 537 flip-flops
-     - run 11, ``scan_chains.rpt``
+     - 29, of 66 to 555 flip-flops
+     - run 13, ``scan_chains.rpt``
    * - latency and block interval
      - 203 and 100 ``core_clk`` cycles
-     - run 11, ``runs/signoff.csv``
+     - run 13, ``runs/signoff.csv``
 
 Placement and pins
 ------------------
@@ -222,7 +223,8 @@ Fault signals
 ``alarm`` is a level, held high from the first detected fault until ALARM_CLEAR is written with no
 new fault pending. It means that a share set's consistency test or the comparison of two control
 copies failed. The result blocks that the fault could reach leave with ``dout_fault`` (the fault
-campaign of run 11 found no wrong block without it in 7,455 runs). What the chip does on
+campaigns of run 13 found no wrong block without it in 7,455 runs on the RTL and 5,474 on the
+final netlist). What the chip does on
 ``alarm`` is its own policy.
 
 ``dout_fault`` travels with the output beats. A receiver must discard a block in which any beat

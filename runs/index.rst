@@ -131,8 +131,28 @@ others are the flow's. Area is the standard-cell area of the stage, without the 
      - 0
      - 1.984
      - :doc:`r11_signoff_record`
+   * - 12
+     - 00b29de to ec3398b
+     - thirteen layouts judged at global route; whole sign-off of ec3398b
+     - +0.106 (flow, max RC)
+     - 0
+     - +0.069 (flow, min RC)
+     - 33 gcell edges at first, then 0
+     - 0
+     - 2.005
+     - :doc:`r12_outline_attempts`
+   * - 13
+     - 12463dd
+     - whole sign-off, figures recorded, final checks, both fault campaigns, views
+     - +0.233
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 2.001
+     - :doc:`r13_signoff_outline`
 
-``runs/signoff.csv`` is written by the sign-off command's ``--record`` option (run 11, before that
-run 8). ``runs/route.png`` is the flow's picture of the routed design of run 10
+``runs/signoff.csv`` is written by the sign-off command's ``--record`` option (run 13, before that
+runs 11 and 8). ``runs/route.png`` is the flow's picture of the routed design of run 13
 (``make route-picture``), reduced to 1200 pixels and 64 colours with ImageMagick's ``convert``, and
 ``runs/place.png`` the placed design of the same run (``make place-picture``).

@@ -141,7 +141,26 @@ been 5.18 mm2. Three changes, each judged on the full flow, brought the area bac
 
 The 1.0 ns limit saved 15,000 um2 but leaves slews that the 0.75 ns limit was set to remove, so it
 was not kept. Attempt m is commit ec3398b: die 2,748.96 x 1,833.30 um (5.04 mm2, aspect 1.499),
-global route with the first set and no edge over capacity, router DRC 0. Its whole sign-off is
-run 13.
+global route with the first set and no edge over capacity, router DRC 0.
 
-Not checked in this run: the sign-off but for the slack check of attempt g.
+Its whole sign-off, from a clean clone of ec3398b, passed 27 checks, DRC, LVS and IR drop (0.19%
+of 3%) on the new grid among them, and failed three:
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed, 264 s
+         fail port_buffers: 4 ports meet logic with no buffer or pad between: din_tag[0], din_tag[1], din_tag[2], din_tag[3]
+   FAIL  goals        6 of 7 items passed, 0 s
+         fail pending/die_area_um2: nothing fails under the pending row chirk_aes:goals:die_area_um2: remove the row
+   FAIL  record       14 of 19 items passed, 0 s
+
+The setup repair had removed the port buffers of four ``din_tag`` inputs to gain time. The flow
+now keeps every port buffer. Held at ``sg13g2_buf_2``, the ``test_mode`` buffer then left 18 clock
+gate SCE pins at 0.93 ns, which the flow's timer does not see under case analysis, so the
+electrical repair after global routing and on the extracted wires now runs with the scan ports
+free in the functional mode. With both changes (commit 12463dd) the sign-off's electrical and slack
+checks passed, and the whole sign-off is run 13. The goal row was removed, and the record is
+rewritten by run 13.
+
+Not checked in this run: the final checks, fault campaigns and views of ec3398b, since the make
+target stops at the failed sign-off.

@@ -1,18 +1,18 @@
 name,figure,value
 chirk_aes,bench_block_interval_cycles,100
 chirk_aes,bench_latency_cycles,203
-chirk_aes,cell_area_um2,1.98395e+06
-chirk_aes,core_area_um2,5.12131e+06
-chirk_aes,die_area_um2,5.22192e+06
-chirk_aes,die_aspect_ratio,1.49759
-chirk_aes,excepted_endpoints,14014
+chirk_aes,cell_area_um2,2.00068e+06
+chirk_aes,core_area_um2,4.94082e+06
+chirk_aes,die_area_um2,5.03967e+06
+chirk_aes,die_aspect_ratio,1.49946
+chirk_aes,excepted_endpoints,14004
 chirk_aes,exceptions,32
-chirk_aes,hold_slack_ns,0.108372
+chirk_aes,hold_slack_ns,0.085876
 chirk_aes,latency_spread_cycles,0
 chirk_aes,max_delays_ns,108.11
 chirk_aes,period_ns,6.45
-chirk_aes,power_mw,158.132
-chirk_aes,setup_slack_ns,0.009033
-chirk_aes,synth_cells,81444
-chirk_aes,timed_endpoints,75125
-chirk_aes,wire_length_um,8.00647e+06
+chirk_aes,power_mw,164.867
+chirk_aes,setup_slack_ns,0.232604
+chirk_aes,synth_cells,81679
+chirk_aes,timed_endpoints,75115
+chirk_aes,wire_length_um,8.58872e+06
