@@ -151,6 +151,16 @@ others are the flow's. Area is the standard-cell area of the stage, without the 
      - 0
      - 2.001
      - :doc:`r13_signoff_outline`
+   * - 14
+     - 2bfda86
+     - release run on the build of run 13
+     - +0.233
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 2.001
+     - :doc:`r14_release`
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option (run 13, before that
 runs 11 and 8). ``runs/route.png`` is the flow's picture of the routed design of run 13
