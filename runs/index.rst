@@ -161,6 +161,16 @@ others are the flow's. Area is the standard-cell area of the stage, without the 
      - 0
      - 2.001
      - :doc:`r14_release`
+   * - 15
+     - c27a629
+     - ``make signoff`` from a clean checkout, end to end
+     - +0.233
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 2.001
+     - :doc:`r15_make_signoff`
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option (run 13, before that
 runs 11 and 8). ``runs/route.png`` is the flow's picture of the routed design of run 13
