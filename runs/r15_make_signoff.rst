@@ -17,7 +17,8 @@ and passed end to end in 52 minutes, with no step failing:
 
 The record check compared every figure with those of run 13 and all agreed, and the routed DEF is
 the same file as run 13's (same SHA-256), so the layout is rebuilt exactly. The GDS differs only in
-the date that the merge writes into it. The final checks passed as in run 13 (equivalence of the
+the dates of its library and cell header records: with those records left out, both files give the
+same SHA-256. The final checks passed as in run 13 (equivalence of the
 final netlist, four-state run, scan shift, cone check, scan share check, clock report, cell audit,
 control copies, floorplan at 62.24%), and both fault campaigns gave run 13's classes run for run:
 7,455 runs on the RTL (880 s) and 5,474 on the final netlist (2,766 s), none wrong without
