@@ -146,11 +146,8 @@ proc read_lefs {} {
 }
 
 proc read_libraries {} {
-  foreach lib [find_view *stdcell*$::corner*.lib ""] {
+  foreach lib [view_libraries $::corner] {
     read_liberty $lib
-  }
-  foreach master $::macro_masters {
-    read_liberty [lindex [find_view $master*$::corner*.lib $::kit/sg13g2_sram/lib/${master}_$::corner.lib] 0]
   }
 }
 
@@ -262,19 +259,22 @@ set layer_adjustment_sets {
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # slow and fast views of the cells and macros, one list each
-proc corner_libraries {speed} {
-  if {$speed eq "slow"} {
-    set cell_corner $::corner
-    set macro_corner $::corner
-  } else {
-    set cell_corner $::fast_corner
-    set macro_corner $::macro_fast_corner
-  }
+# The kit has the SRAMs' fast view at -55 C only, so it stands beside the cells' -40 C view.
+proc macro_corner {cell_corner} {
+  return [expr {$cell_corner eq $::fast_corner ? $::macro_fast_corner : $cell_corner}]
+}
+
+proc view_libraries {cell_corner} {
+  set macro_corner [macro_corner $cell_corner]
   set libraries [find_view *stdcell*$cell_corner*.lib ""]
   foreach master $::macro_masters {
     lappend libraries [lindex [find_view $master*$macro_corner*.lib $::kit/sg13g2_sram/lib/${master}_$macro_corner.lib] 0]
   }
   return $libraries
+}
+
+proc corner_libraries {speed} {
+  return [view_libraries [expr {$speed eq "slow" ? $::corner : $::fast_corner}]]
 }
 
 proc read_corner_libraries {} {

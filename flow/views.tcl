@@ -16,13 +16,8 @@ proc step_done {name} {
 set step_start [clock seconds]
 
 # one corner's views of the cells and macros
-# The kit has the SRAMs' fast view at -55 C only, so it stands beside the cells' -40 C view.
-set macro_corner [expr {$view_corner eq $fast_corner ? $macro_fast_corner : $view_corner}]
-foreach lib [find_view *stdcell*$view_corner*.lib ""] {
+foreach lib [view_libraries $view_corner] {
   read_liberty $lib
-}
-foreach master $macro_masters {
-  read_liberty [lindex [find_view $master*$macro_corner*.lib $kit/sg13g2_sram/lib/${master}_$macro_corner.lib] 0]
 }
 read_db $layout_dir/6_final.odb
 step_done load
@@ -121,6 +116,7 @@ set estimates {}
 if {[dict exists $rc_scales $view_corner]} {
   lappend estimates "parasitics scaled from the kit's one rule set"
 }
+set macro_corner [macro_corner $view_corner]
 if {$macro_corner ne $view_corner} {
   lappend estimates "SRAMs timed with the kit's $macro_corner view, which stands in for $view_corner"
 }

@@ -12,12 +12,8 @@ set label ${mode}_${view_corner}_$role
 file mkdir $views_dir $work_dir
 
 # one corner's views of the cells and macros, parasitics of the views step
-set macro_corner [expr {$view_corner eq $fast_corner ? $macro_fast_corner : $view_corner}]
-foreach lib [find_view *stdcell*$view_corner*.lib ""] {
+foreach lib [view_libraries $view_corner] {
   read_liberty $lib
-}
-foreach master $macro_masters {
-  read_liberty [lindex [find_view $master*$macro_corner*.lib $kit/sg13g2_sram/lib/${master}_$macro_corner.lib] 0]
 }
 read_db $layout_dir/6_final.odb
 read_spef $views_dir/${top}_$view_corner.spef
