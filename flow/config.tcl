@@ -294,6 +294,11 @@ proc define_scenes {names} {
   }
 }
 
+# The port budgets stand on the mean clock arrival at the sinks, which the constraints take when
+# they are read, so route.tcl and finish.tcl read them again once the extracted wires are in. Read
+# only before, they kept the estimates: the flow's worst setup at the
+# slow corner was then +0.083 ns on the input paths, against the sign-off's +0.233 ns, and is
+# +0.160 ns now, on the same layout (run 16).
 proc read_modes {} {
   read_sdc -mode func $::sdc
   read_sdc -mode shift $::shift_sdc
