@@ -313,15 +313,21 @@ proc scene_names {} {
 }
 
 # The scan ports are held by case analysis in the functional mode, which leaves the trees behind
-# them untimed, so the electrical repair runs with them free there.
-proc repair_electrical {} {
-  set_mode func
+# them untimed, so the port buffering and the electrical repairs run with them free.
+proc with_scan_ports_free {body} {
   foreach {port value} $::case_ports {
     unset_case_analysis [get_ports $port]
   }
-  repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+  uplevel 1 $body
   foreach {port value} $::case_ports {
     set_case_analysis $value [get_ports $port]
+  }
+}
+
+proc repair_electrical {} {
+  set_mode func
+  with_scan_ports_free {
+    repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
   }
 }
 

@@ -72,34 +72,30 @@ step_done load_placement
 
 # the scan ports are held by case analysis in the functional mode, which would leave them unbuffered
 estimate_parasitics -placement
-foreach {port value} $case_ports {
-  unset_case_analysis [get_ports $port]
-}
-buffer_ports
+with_scan_ports_free {
+  buffer_ports
 
-# The setup repair removes buffers where that gains time, and took those of four din_tag ports, so
-# every port buffer is kept, since the sign-off wants one at each port that switches.
-set port_buffers {}
-foreach port [$block getBTerms] {
-  set net [$port getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[string match $port_buffer_pattern [$master getName]]} {
-      lappend port_buffers [$iterm getInst]
+  # The setup repair removes buffers where that gains time, and took those of four din_tag ports, so
+  # every port buffer is kept, since the sign-off wants one at each port that switches.
+  set port_buffers {}
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[string match $port_buffer_pattern [$master getName]]} {
+        lappend port_buffers [$iterm getInst]
+      }
     }
   }
-}
-foreach inst $port_buffers {
-  $inst setDoNotTouch 1
-}
-puts "port buffers kept: [llength $port_buffers]"
+  foreach inst $port_buffers {
+    $inst setDoNotTouch 1
+  }
+  puts "port buffers kept: [llength $port_buffers]"
 
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-foreach {port value} $case_ports {
-  set_case_analysis $value [get_ports $port]
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
 step_done repair_design
 
