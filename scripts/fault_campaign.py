@@ -35,6 +35,7 @@ MODELS = [ROOT / "tb/models/sg13g2_slgcp_1.v", SRAM / "RM_IHPSG13_1P_256x64_c2_b
           SRAM / "RM_IHPSG13_1P_256x32_c2_bm_bist.v", SRAM / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 BENCH = ROOT / "tests/fault/chirk_fault_tb.sv"
 INCLUDE = ROOT / "tests/fault/targets.sv"
+COMMON = ROOT / "tests/fault/fault_bench.svh"
 CASES = ROOT / "tests/cases"
 
 
@@ -69,10 +70,10 @@ def rtl_files():
 def build(build_dir, threads):
     obj = build_dir / "obj"
     binary = obj / "chirk_fault_tb"
-    sources = rtl_files() + MODELS + [BENCH, INCLUDE]
+    sources = rtl_files() + MODELS + [BENCH, INCLUDE, COMMON]
     command = ["verilator", "--binary", "--timing", "-j", str(threads), "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", "chirk_fault_tb", "+define+FUNCTIONAL", f"-I{INCLUDE.parent}", "--Mdir", str(obj),
-               "-o", "chirk_fault_tb"] + [str(path) for path in sources if path != INCLUDE]
+               "-o", "chirk_fault_tb"] + [str(path) for path in sources if path not in (INCLUDE, COMMON)]
     for path in sources:
         if not path.exists():
             raise SystemExit(f"fault campaign: missing input {path}")

@@ -223,7 +223,7 @@ def run_group(args, folder, targets, cells, jobs):
     (folder / INCLUDE).write_text(render(targets, cells, args.netlist, flipped))
     files = folder / "files.f"
     files.write_text("\n".join(["+define+FUNCTIONAL"] + [str(Path(path).resolve()) for path in args.models]
-                               + [str(Path(args.netlist).resolve()), f"+incdir+{folder.resolve()}", str(BENCH)]) + "\n")
+                               + [str(Path(args.netlist).resolve()), f"+incdir+{folder.resolve()}", f"+incdir+{BENCH.parent.resolve()}", str(BENCH)]) + "\n")
     cache = folder / "cache"
     values = {"files": str(files.resolve()), "top": TOP, "cache": str(cache.resolve())}
     command = [re.sub(r"\{(\w+)\}", lambda match: values[match.group(1)], word) for word in shlex.split(args.simulator)]
