@@ -236,6 +236,26 @@ SIGNOFF_RUN_ARGS ?=
 signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) -j 12 --out $(SIGNOFF_OUT) $(SIGNOFF_RUN_ARGS)
 
+# The sign-off's DRC alone with the kit's extra rules (over an hour, mostly on one core) or with its
+# density rules, each from a copy of the configuration with that one setting changed, in a folder of
+# its own. Neither is part of the sign-off: the extra rules are left out of a design of this size,
+# and density is judged once the chip's fill covers the block (doc/integration.rst, run 16).
+DRC_VARIANT_DIR = $(BUILD)/drc_variant
+
+.PHONY: signoff-drc-extra signoff-drc-density
+
+signoff-drc-extra: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	mkdir -p $(DRC_VARIANT_DIR)/extra
+	{ echo 'name = "$(TOP)"'; sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG); } > $(DRC_VARIANT_DIR)/extra/$(TOP).toml
+	grep -qx 'extra_rules = true' $(DRC_VARIANT_DIR)/extra/$(TOP).toml || { echo "signoff-drc-extra: no extra_rules setting changed"; exit 1; }
+	signoff run $(DRC_VARIANT_DIR)/extra/$(TOP).toml --only drc -j 4 --out $(DRC_VARIANT_DIR)/extra/run
+
+signoff-drc-density: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	mkdir -p $(DRC_VARIANT_DIR)/density
+	{ echo 'name = "$(TOP)"'; sed 's/^extra_rules = false$$/extra_rules = false\ndensity = true/' $(SIGNOFF_CONFIG); } > $(DRC_VARIANT_DIR)/density/$(TOP).toml
+	grep -qx 'density = true' $(DRC_VARIANT_DIR)/density/$(TOP).toml || { echo "signoff-drc-density: no density setting added"; exit 1; }
+	signoff run $(DRC_VARIANT_DIR)/density/$(TOP).toml --only drc -j 4 --out $(DRC_VARIANT_DIR)/density/run
+
 final-checks: $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_GDS) audit eq-final clock-report netlist-four-state scan-shift \
               netlist-cones check-scan-shares
 	$(PYTHON) scripts/check_copies.py $(FINAL_NETLIST)
