@@ -90,6 +90,53 @@ which leaves nearly all of it to the chip's grid. Over the logic the rails join 
 through via stacks, and Metal5 carries straps over the macros only, so the chip may not rely on a
 Metal5 grid inside the block.
 
+Fill and density
+----------------
+
+The block is handed over without Activ, GatPoly or metal fill; its rows carry filler cells only.
+The kit's density rules, run once on the release layout by the sign-off command's DRC with density
+on (``make signoff-drc-density``, run 16), find the block under the kit's minima on every layer
+but GatPoly, and over no maximum. Global densities of the whole die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - block alone
+     - kit's global minimum
+   * - Activ
+     - 34.9%
+     - 35%
+   * - Metal1
+     - 28.8%
+     - 35%
+   * - Metal2
+     - 14.4%
+     - 35%
+   * - Metal3
+     - 19.5%
+     - 35%
+   * - Metal4
+     - 17.9%
+     - 35%
+   * - Metal5
+     - 13.1%
+     - 35%
+   * - TopMetal1
+     - 10.9%
+     - 25%
+   * - TopMetal2
+     - 0%
+     - 25%
+
+In each of the 24 windows of 800 x 800 um, Metal2 to Metal5 lie between 8% and 22%, against a
+local minimum of 25%. The chip's fill must therefore cover the block's area on Activ, Metal1 to
+Metal5 and TopMetal1 from the merged GDS, keeping out of the SRAMs, and TopMetal2 with the chip's
+own grid. The abstract blocks Metal1 to TopMetal1 over the whole die, so a fill that reads only
+the abstract leaves the block empty. The block's timing was closed without fill: sign-off's
+extraction sees no fill capacitance, and the setup margin of +0.233 ns at the slow corner (run 13)
+is what the chip's fill may use on the block's paths.
+
 Clocks
 ------
 

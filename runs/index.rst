@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run below was made from a clean clone of the commit named, with the make targets of the
-Makefile. Timing is at slow_1p08V_125C with 5% derates and 200 ps of setup uncertainty, and hold is
+Makefile, but run 16, made in an unmodified checkout with an empty build folder. Timing is at slow_1p08V_125C with 5% derates and 200 ps of setup uncertainty, and hold is
 the worst at the fast corner. Placement timing uses ideal clocks, so hold is not judged before the
 clock tree. Figures of the whole sign-off are the sign-off command's, on extracted parasitics; the
 others are the flow's. Area is the standard-cell area of the stage, without the 1.074 mm2 of SRAM.
@@ -171,6 +171,17 @@ others are the flow's. Area is the standard-cell area of the stage, without the 
      - 0
      - 2.001
      - :doc:`r15_make_signoff`
+   * - 16
+     - cf1dd93, 2b62c10
+     - the release layout rebuilt; DRC with the kit's extra rules (pass) and density rules (fail,
+       no fill); flow timing on extracted wires
+     - +0.160 (flow)
+     - 0
+     - +0.055 (flow)
+     - 0
+     - 0
+     - 2.001
+     - :doc:`r16_drc_rules_and_flow_timing`
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option (run 13, before that
 runs 11 and 8). ``runs/route.png`` is the flow's picture of the routed design of run 13
