@@ -94,6 +94,10 @@ block alone could pass TM2.c, and fill that the block carried would add capacita
 sign-off did not see. ``doc/integration.rst`` gives the chip team these figures and what its fill
 must cover. The sign-off configuration leaves density off.
 
+Each of the two targets stops before the sign-off command when its copy of the configuration does
+not carry its setting. Both were seen to stop so on a configuration whose ``extra_rules`` line had
+been changed.
+
 Flow timing on extracted wires
 ------------------------------
 
