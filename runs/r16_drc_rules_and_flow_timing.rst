@@ -130,8 +130,15 @@ On the same layout:
 The routed repair did not act in either case (hold above its 0.03 ns margin, setup positive, no
 slew over its limit), and the routed DEF is byte-identical, as it is after commit 087dcd2, which
 puts the scan ports' case analysis into one procedure. The worst path in the flow is still an
-input path, ``u_din.nokey_b`` at +0.160 ns; the remaining 0.07 ns against the sign-off's
-+0.233 ns was not traced.
+input path, ``u_din.nokey_b`` at +0.160 ns.
+
+The rest of the difference comes mostly from the two timers' extraction and delay calculation. On ``din_beat[1]`` into ``u_din.beat_data[435]`` the flow reads +0.17 ns and the
+sign-off of run 17 +0.254 ns on the same layout. The port budget's reference register differs
+(``u_keystore.k0_data_b[44]`` at 2.01 ns in the flow, ``u_lane[3].u_lane.xh_b[10]`` at 2.06 ns in
+the sign-off; each takes the register nearest the mean clock arrival, the flow over all its scenes
+at once and the sign-off at the slow corner alone), which costs the sign-off
+0.05 ns, but there the data path is 0.07 ns shorter (2.56 against 2.63 ns) and the capturing
+register's clock arrives 0.07 ns later (8.29 against 8.22 ns).
 
 Fault benches
 -------------
