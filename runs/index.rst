@@ -182,6 +182,16 @@ others are the flow's. Area is the standard-cell area of the stage, without the 
      - 0
      - 2.001
      - :doc:`r16_drc_rules_and_flow_timing`
+   * - 17
+     - 5d746e5
+     - ``make signoff`` from a clean checkout, end to end, on the new machine
+     - +0.233
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 2.001
+     - :doc:`r17_make_signoff`
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option (run 13, before that
 runs 11 and 8). ``runs/route.png`` is the flow's picture of the routed design of run 13
