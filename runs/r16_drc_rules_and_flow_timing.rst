@@ -1,7 +1,7 @@
 Run 16: the kit's extra and density rules, and the flow's timing on extracted wires
 ==================================================================================
 
-The machine was replaced between sessions, so every result was rebuilt from the checkout. Three
+The machine was replaced after run 15, so every result was rebuilt from the checkout. Three
 things were run on the release layout, rebuilt with ``make finish`` and
 ``make build/layout/6_final.gds`` in a checkout of commit cf1dd93 with no local change and an
 empty build folder: the sign-off command's DRC with the kit's extra rules, its DRC with the kit's
