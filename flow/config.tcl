@@ -180,7 +180,7 @@ proc set_wire_values {{names {}}} {
   }
 }
 
-# extracted wires, the nominal file scaled for each scene's corner
+# extracted wires, the nominal file scaled for each scene's corner, and the constraints again
 proc read_corner_spef {spef names} {
   foreach speed {slow fast} {
     set scaled [file rootname $spef]_$speed.spef
@@ -209,6 +209,11 @@ proc read_corner_spef {spef names} {
       }
     }
   }
+  # The port budgets stand on the mean clock arrival at the sinks, which the constraints take when
+  # they are read, so they are read again on the extracted wires. Read only before, they kept the
+  # estimates: the flow's worst setup at the slow corner was then +0.083 ns on the input paths,
+  # against the sign-off's +0.233 ns, and is +0.160 ns now, on the same layout (run 16).
+  read_modes
 }
 
 # clock tree, routing and finish
@@ -294,11 +299,6 @@ proc define_scenes {names} {
   }
 }
 
-# The port budgets stand on the mean clock arrival at the sinks, which the constraints take when
-# they are read, so route.tcl and finish.tcl read them again once the extracted wires are in. Read
-# only before, they kept the estimates: the flow's worst setup at the
-# slow corner was then +0.083 ns on the input paths, against the sign-off's +0.233 ns, and is
-# +0.160 ns now, on the same layout (run 16).
 proc read_modes {} {
   read_sdc -mode func $::sdc
   read_sdc -mode shift $::shift_sdc

@@ -69,8 +69,6 @@ step_done write
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $layout_dir/6_final.spef
 read_corner_spef $layout_dir/6_final.spef [scene_names]
-# again, so that the port budgets stand on the extracted clock tree
-read_modes
 report_scenes final $timing_report
 report_clock_skew > $layout_dir/reports/final_clocks.rpt
 report_clock_latency >> $layout_dir/reports/final_clocks.rpt

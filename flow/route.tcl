@@ -154,8 +154,6 @@ proc save_and_extract {label} {
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $layout_dir/5_route.spef
   read_corner_spef $layout_dir/5_route.spef [scene_names]
-  # again, so that the port budgets stand on the extracted clock tree
-  read_modes
   report_scenes $label $timing_report
 }
 save_and_extract route
