@@ -242,19 +242,22 @@ signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 # and density is judged once the chip's fill covers the block (doc/integration.rst, run 16).
 DRC_VARIANT_DIR = $(BUILD)/drc_variant
 
+# $(1) the variant, $(2) the sed expression that makes its configuration, $(3) the line that this
+# must leave in it
+define drc_variant
+	mkdir -p $(DRC_VARIANT_DIR)/$(1)
+	{ echo 'name = "$(TOP)"'; sed '$(2)' $(SIGNOFF_CONFIG); } > $(DRC_VARIANT_DIR)/$(1)/$(TOP).toml
+	grep -qx '$(3)' $(DRC_VARIANT_DIR)/$(1)/$(TOP).toml || { echo "signoff-drc-$(1): no line '$(3)' in the configuration"; exit 1; }
+	signoff run $(DRC_VARIANT_DIR)/$(1)/$(TOP).toml --only drc -j 4 --out $(DRC_VARIANT_DIR)/$(1)/run
+endef
+
 .PHONY: signoff-drc-extra signoff-drc-density
 
 signoff-drc-extra: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	mkdir -p $(DRC_VARIANT_DIR)/extra
-	{ echo 'name = "$(TOP)"'; sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG); } > $(DRC_VARIANT_DIR)/extra/$(TOP).toml
-	grep -qx 'extra_rules = true' $(DRC_VARIANT_DIR)/extra/$(TOP).toml || { echo "signoff-drc-extra: no extra_rules setting changed"; exit 1; }
-	signoff run $(DRC_VARIANT_DIR)/extra/$(TOP).toml --only drc -j 4 --out $(DRC_VARIANT_DIR)/extra/run
+	$(call drc_variant,extra,s/^extra_rules = false$$/extra_rules = true/,extra_rules = true)
 
 signoff-drc-density: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	mkdir -p $(DRC_VARIANT_DIR)/density
-	{ echo 'name = "$(TOP)"'; sed 's/^extra_rules = false$$/extra_rules = false\ndensity = true/' $(SIGNOFF_CONFIG); } > $(DRC_VARIANT_DIR)/density/$(TOP).toml
-	grep -qx 'density = true' $(DRC_VARIANT_DIR)/density/$(TOP).toml || { echo "signoff-drc-density: no density setting added"; exit 1; }
-	signoff run $(DRC_VARIANT_DIR)/density/$(TOP).toml --only drc -j 4 --out $(DRC_VARIANT_DIR)/density/run
+	$(call drc_variant,density,s/^extra_rules = false$$/extra_rules = false\ndensity = true/,density = true)
 
 final-checks: $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_GDS) audit eq-final clock-report netlist-four-state scan-shift \
               netlist-cones check-scan-shares
