@@ -15,24 +15,7 @@ module chirk_fault_netlist_tb;
   // own clock next rises or its reset falls, and a gate's latch from just before the edge that ends
   // the cycle until its clock falls. See netlist_targets.svh.
   initial begin : inject
-    int at;
-    wait (target >= 0);
-    if (point == "input") begin
-      wait (taken_first[0] >= 0);
-    end else begin
-      wait (taken_last[0] >= 0);
-    end
-    at = point_cycle();
-    while (cycle < at - 1) begin
-      @(negedge core_clk);
-    end
-    if (target_gate(target)) begin
-      @(negedge core_clk);
-      #(CORE_PERIOD / 2 - 0.2ns);
-    end else begin
-      @(posedge core_clk);
-      #0.2ns;
-    end
+    wait_for_point();
     target_flip(target, flip_bit);
   end
 

@@ -12,36 +12,17 @@ module chirk_fault_tb;
 
   `include "targets.sv"
 
+  // A gate's latch is flipped across the edge that ends the cycle, so exactly that edge's pulse
+  // is added or dropped. The latch opens again at the falling edge and takes the real enable.
   initial begin : inject
-    int at;
-    bit early;
-    wait (target >= 0);
-    early = point == "input";
-    if (early) begin
-      wait (taken_first[0] >= 0);
-    end else begin
-      wait (taken_last[0] >= 0);
-    end
-    at = point_cycle();
-    while (cycle < at - 1) begin
-      @(negedge core_clk);
-    end
-
-    // A gate's latch is flipped across the edge that ends the cycle, so exactly that edge's pulse
-    // is added or dropped. The latch opens again at the falling edge and takes the real enable.
+    wait_for_point();
+    target_force(target, flip_bit);
     if (target_gate(target)) begin
-      @(negedge core_clk);
-      #(CORE_PERIOD / 2 - 0.2ns);
-      target_force(target, flip_bit);
       #0.4ns;
-      target_release(target);
     end else begin
-      @(posedge core_clk);
-      #0.2ns;
-      target_force(target, flip_bit);
       #(CORE_PERIOD - 0.4ns);
-      target_release(target);
     end
+    target_release(target);
   end
 
   initial begin : report_point

@@ -195,6 +195,30 @@
     return 0;
   endfunction
 
+  // From the start of the run to the moment of the flip: just after the edge that starts the
+  // fault's cycle for a flip-flop, and just before the edge that ends it for a clock gate's latch.
+  // target_gate comes with each bench's list of targets.
+  task automatic wait_for_point();
+    int at;
+    wait (target >= 0);
+    if (point == "input") begin
+      wait (taken_first[0] >= 0);
+    end else begin
+      wait (taken_last[0] >= 0);
+    end
+    at = point_cycle();
+    while (cycle < at - 1) begin
+      @(negedge core_clk);
+    end
+    if (target_gate(target)) begin
+      @(negedge core_clk);
+      #(CORE_PERIOD / 2 - 0.2ns);
+    end else begin
+      @(posedge core_clk);
+      #0.2ns;
+    end
+  endtask
+
   // output and alarm, seen in the middle of each cycle
   always @(negedge core_clk) begin
     if (core_rst_n) begin
