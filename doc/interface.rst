@@ -5,6 +5,9 @@ Chirk-AES encrypts masked 128-bit blocks with masked AES-128 round keys that an 
 has expanded. Data, keys and results never appear unmasked at the ports. This chapter gives what is
 seen at the ports and registers, and it is the reference for the testbench.
 
+The chapter describes release 1.0. Release 1.1 adds one register, ALARM_CAUSE, and reads version 2
+in ID; the section `Release 1.1`_ gives both, and every other statement holds for both releases.
+
 Encoding
 --------
 
@@ -364,7 +367,7 @@ falls.
      - ID
      - RO
      - 0xC4AE01nn
-     - bits 7 to 0 give LANES, bits 15 to 8 the version (1)
+     - bits 7 to 0 give LANES, bits 15 to 8 the version (1; 2 in release 1.1)
    * - 0x04
      - CTRL
      - RW
@@ -424,6 +427,60 @@ falls.
 STATUS bits 0, 1 and 5 follow the design. Bits 2, 3, 4 and 6 are sticky and are cleared by writing
 1 to them. An event in the same cycle as the clear leaves the bit set. Counters saturate. Addresses
 not listed read as 0 and ignore writes. A read returns the value in the core cycle of the access.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 adds the register ALARM_CAUSE and changes the version field of ID. Nothing else
+changes: ``alarm``, ``dout_fault``, FAULT_COUNT, STATUS, the schedule, the latency, the ports and
+every other register behave as in release 1.0. In release 1.0 address 0x30 reads as 0 and ignores
+writes, as any unlisted address does.
+
+.. list-table:: Registers added or changed in release 1.1
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x00
+     - ID
+     - RO
+     - 0xC4AE02nn
+     - bits 7 to 0 give LANES, bits 15 to 8 the version (2)
+   * - 0x30
+     - ALARM_CAUSE
+     - RO, W1C
+     - 0
+     - one sticky bit for each cause of ``alarm``, bits 5 to 0
+
+.. list-table:: ALARM_CAUSE bits
+   :header-rows: 1
+
+   * - bit
+     - cause
+   * - 0
+     - output check: a code error of a keyed block, or a capture by one output sequencer alone
+   * - 1
+     - output sequencers: their two copies differ
+   * - 2
+     - sequencer: its two copies differ
+   * - 3
+     - lanes: the two halves of any lane differ
+   * - 4
+     - key store: its two copies differ
+   * - 5
+     - input port: its two copies differ
+
+A bit is set at the same ``core_clk`` edge at which its cause sets ``alarm``, and several bits can
+be set at one edge. A bit stays set until 1 is written to it at ALARM_CAUSE; a write clears the bits
+written as 1 in the core cycle of the access, and an event in the same cycle as the clear leaves
+the bit set. ``core_rst_n`` clears ALARM_CAUSE, and ``cfg_rst_n`` alone does not. ALARM_CLEAR does
+not change ALARM_CAUSE, and a write to ALARM_CAUSE does not change ``alarm``, FAULT_COUNT or STATUS.
+An alarm raised after the last clear of ALARM_CAUSE therefore always leaves at least one bit set.
+Bits 31 to 6 read as 0. ALARM_CAUSE holds no share and no key material, and has one copy: an upset
+in it changes only the report.
 
 Resets
 ------

@@ -371,6 +371,14 @@ The sequencer's slot select for the state's round mux is held in sixteen registe
 for each byte position, so that its fanout of 512 mux inputs a set does not lie on the path from the
 state into the lanes. Each copy is compared with the other set's copy.
 
+Release 1.1 keeps, beside ``alarm`` in the checker, one sticky flip-flop for each of its six
+causes: the output check (``block_alarm``, the code error of a keyed block or a capture by one copy
+alone) and the mismatch flags of the output sequencers, the sequencer, the lanes (any lane), the key
+store and the input port. Each is set by its cause at the edge that sets ``alarm``, and cleared by a
+write of 1 to its bit of ALARM_CAUSE in the cycle of the access, an event in that cycle winning, or
+by the core reset. The register port's core half reads the six bits at address 0x30. The bits hold
+no share, so they are neither masked nor kept twice. Release 1.0 has none of this.
+
 Clocking
 --------
 
