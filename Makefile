@@ -47,6 +47,7 @@ AUDIT_DIR = $(BUILD)/audit
 
 -include flow/layout.mk
 include tests/fault/fault.mk
+include eco/eco.mk
 
 FINAL_NETLIST ?= $(BUILD)/layout/6_final.v
 FINAL_DEF ?= $(BUILD)/layout/6_final.def
@@ -83,9 +84,11 @@ $(WITHDRAWN) $(CELL_LIBS) $(CELL_LEF) &: $(LIB_DIR)/inputs.sha256
 # synthesis
 SYNTH_INPUTS = $(RTL) $(SDC_FUNC) $(SIGNOFF_DIR)/sdc.tcl $(SYNTH_SCRIPT) $(CELL_LIB_SLOW) $(CELL_LEF) $(TECH_LEF) \
                $(MACRO_LIBS_SLOW) $(MACRO_LEFS)
-SYNTH_ENV = SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC_FUNC) \
+# $(1) the output folder, $(2) the RTL files
+synth_env = SYNTH_OUT=$(1) SYNTH_TOP=$(TOP) SYNTH_RTL="$(2)" SYNTH_SDC=$(SDC_FUNC) \
             SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_CELL_LIB=$(CELL_LIB_SLOW) SYNTH_MACRO_LIBS="$(MACRO_LIBS_SLOW)" \
             SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEF=$(CELL_LEF) SYNTH_MACRO_LEFS="$(MACRO_LEFS)"
+SYNTH_ENV = $(call synth_env,$(SYNTH_DIR),$(RTL))
 
 synth: $(SYNTH_NETLIST) $(SYNTH_COUNTS)
 
@@ -107,8 +110,9 @@ $(SYNTH_COUNTS): $(SYNTH_DIR)/counts.sha256
 
 # equivalence of the synthesized netlist with the RTL
 EQ_LIBS = $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
-eq_job_command = $(EQ_JOB) --out $(1) --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) --rtl $(RTL) \
-                 --netlist $(2) --stages $(SYNTH_STAGES) $(addprefix --clock ,$(CLOCKS)) \
+# $(1) the job's folder, $(2) the netlist, $(3) and $(4) the RTL and the synthesis stages when not 1.0's
+eq_job_command = $(EQ_JOB) --out $(1) --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) --rtl $(or $(3),$(RTL)) \
+                 --netlist $(2) --stages $(or $(4),$(SYNTH_STAGES)) $(addprefix --clock ,$(CLOCKS)) \
                  --threads $(EQ_THREADS) --wall $(EQ_WALL_S)
 EQ_JOB_COMMAND = $(call eq_job_command,$(EQ_DIR),$(SYNTH_NETLIST))
 
@@ -186,21 +190,27 @@ audit-place: $(WITHDRAWN) $(SYNTH_NETLIST) $(LAYOUT_DIR)/3_place.def
 SIM_DIR = $(BUILD)/sim
 SIM_MODELS = tb/models/sg13g2_slgcp_1.v $(SRAM_KIT)/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
              $(SRAM_KIT)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(SRAM_KIT)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('design.json'))['bench']['plusargs']))")
+bench_runs = $(shell $(PYTHON) -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('$(1)'))['bench']['plusargs']))")
+BENCH_RUNS = $(call bench_runs,design.json)
 CORE_PERIOD_NS = 6.45
 
-.PHONY: sim-rtl
-
-sim-rtl:
-	mkdir -p $(SIM_DIR)
-	printf '%s\n' $(RTL) $(SIM_MODELS) tb/chirk_aes_tb.sv > $(SIM_DIR)/files.f
-	@for run in $(BENCH_RUNS); do \
-	  args=$$(echo $$run | tr ',' ' '); log=$(SIM_DIR)/$$(echo $$run | tr '+=,' '__-').log; \
-	  $(SIM_RUN) -f $(SIM_DIR)/files.f +define+FUNCTIONAL --top chirk_aes_tb --seed 1 $$args +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; \
+# $(1) the folder, $(2) the RTL, $(3) the bench, $(4) its design file
+define sim_bench
+	mkdir -p $(1)
+	printf '%s\n' $(2) $(SIM_MODELS) $(3) > $(1)/files.f
+	@for run in $(call bench_runs,$(4)); do \
+	  args=$$(echo $$run | tr ',' ' '); log=$(1)/$$(echo $$run | tr '+=,' '__-').log; \
+	  $(SIM_RUN) -f $(1)/files.f +define+FUNCTIONAL --top chirk_aes_tb --seed 1 $$args +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; \
 	  status=$$?; last=$$(grep -E "BENCH (PASS|FAIL)" $$log | tail -n 1); \
 	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then echo "simulator $$args: FAIL (exit $$status), see $$log"; exit 1; fi; \
 	  echo "simulator $$args: $$last"; \
 	done
+endef
+
+.PHONY: sim-rtl
+
+sim-rtl:
+	$(call sim_bench,$(SIM_DIR),$(RTL),tb/chirk_aes_tb.sv,design.json)
 
 # both share sets' control copies in the synthesized and placed netlists
 .PHONY: check-copies check-copies-selftest eq-place
