@@ -73,3 +73,96 @@ eco-function: $(ECO_STAMP)
 # what CI runs of release 1.1: the patched bench and the patched synthesis (the ECO's layout, its
 # sign-off and the checks on it run in make signoff)
 eco-test: eco-sim-rtl eco-synth eco-eq eco-function
+
+# the layout ECO on release 1.0's final database, each stage saving its database
+ECO_LAYOUT = $(ECO_DIR)/layout
+ECO_SCAN_TWINS = sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2 sg13g2_dfrbp_2=sg13g2_sdfrbp_2
+ECO_MATCH_INPUTS = $(LAYOUT_DIR)/6_final.v $(ECO_SYNTH_NETLIST) $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) \
+                   $(LAYOUT_DIR)/reports/scan_chains.rpt scripts/eco_match.py scripts/netlist_cones.py scripts/verilog_netlist.py
+ECO_MATCH_COMMAND = $(PYTHON) scripts/eco_match.py --old $(LAYOUT_DIR)/6_final.v --new $(ECO_SYNTH_NETLIST) \
+  --liberty $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) --reference u_check.alarm $(addprefix --scan-twin ,$(ECO_SCAN_TWINS)) \
+  --inverter sg13g2_inv_2 --or-gate sg13g2_or2_2 --and-gates sg13g2_and2_2 sg13g2_and3_2 sg13g2_and4_2 \
+  --chains $(LAYOUT_DIR)/reports/scan_chains.rpt --chain-max 600 --tcl $(ECO_LAYOUT)/patch_plan.tcl \
+  --report $(ECO_LAYOUT)/reports/patch_match.txt --chains-out $(ECO_LAYOUT)/reports/scan_chains.rpt
+ECO_FLOW_SCRIPTS = flow/config.tcl flow/eco_config.tcl
+ECO_PNR = LAYOUT_DIR=$(ECO_LAYOUT) ECO_START=$(abspath $(LAYOUT_DIR))/6_final.odb $(PNR_RUN)
+ECO_GDS_COMMAND = $(subst $(LAYOUT_DIR)/,$(ECO_LAYOUT)/,$(LAYOUT_GDS_COMMAND))
+
+.PHONY: eco eco-match
+
+eco: $(ECO_LAYOUT)/6_final.gds
+
+eco-match: $(ECO_LAYOUT)/patch_plan.tcl
+
+# $(1) the stage's script, $(2) its log
+define eco_stage
+	$(if $(PNR_RUN),,$(error PNR_RUN is not set: tools/tools.mk names the router))
+	$(ECO_PNR) flow/$(1).tcl > $(ECO_LAYOUT)/logs/$(2).log 2>&1 || { tail -20 $(ECO_LAYOUT)/logs/$(2).log; exit 1; }
+	@grep -E "$(1) step|$(1) stage|^patch:|^spares:" $(ECO_LAYOUT)/logs/$(2).log
+endef
+
+$(ECO_LAYOUT)/match.sum: $(LAYOUT_DIR)/6_final.v $(ECO_SYNTH_NETLIST) FORCE
+	@mkdir -p $(@D)/logs $(@D)/reports
+	$(call stamp,$(ECO_MATCH_INPUTS),$(ECO_MATCH_COMMAND))
+
+$(ECO_LAYOUT)/patch_plan.tcl: $(ECO_LAYOUT)/match.sum
+	$(ECO_MATCH_COMMAND) > $(ECO_LAYOUT)/logs/match.log 2>&1 || { tail -5 $(ECO_LAYOUT)/logs/match.log; exit 1; }
+	@grep -E "^cells|^pins|^scan" $(ECO_LAYOUT)/reports/patch_match.txt
+
+$(ECO_LAYOUT)/patch.sum: $(ECO_LAYOUT)/patch_plan.tcl $(LAYOUT_DIR)/6_final.odb FORCE
+	$(call stamp,$(LAYOUT_DIR)/6_final.odb $(ECO_LAYOUT)/patch_plan.tcl $(ECO_FLOW_SCRIPTS) flow/eco_patch.tcl \
+	  flow/eco_spares.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_MACRO_VIEWS) $(LAYOUT_LIB_DIR)/*,$(PNR_VERSION))
+
+$(ECO_LAYOUT)/patch.odb: $(ECO_LAYOUT)/patch.sum
+	$(call eco_stage,eco_patch,patch)
+	@cat $(ECO_LAYOUT)/reports/eco_patch.rpt
+
+$(ECO_LAYOUT)/5_route.sum: $(ECO_LAYOUT)/patch.odb FORCE
+	$(call stamp,$(ECO_LAYOUT)/patch.odb $(ECO_FLOW_SCRIPTS) flow/eco_route.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
+	  $(LAYOUT_MACRO_VIEWS) $(LAYOUT_RC_RULES) $(LAYOUT_LIB_DIR)/*,$(PNR_VERSION))
+
+$(ECO_LAYOUT)/5_route.odb: $(ECO_LAYOUT)/5_route.sum
+	$(call eco_stage,eco_route,5_route)
+	@cat $(ECO_LAYOUT)/reports/route_timing.rpt
+
+# the routed database of 1.1 takes the place of 1.0's, and 1.0's finish stage runs on it unchanged
+$(ECO_LAYOUT)/6_final.sum: $(ECO_LAYOUT)/5_route.odb FORCE
+	$(call stamp,$(ECO_LAYOUT)/5_route.odb $(LAYOUT_FINISH_SCRIPTS) $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
+	  $(LAYOUT_MACRO_VIEWS) $(LAYOUT_RC_RULES) $(LAYOUT_LIB_DIR)/*,$(PNR_VERSION))
+
+$(ECO_LAYOUT)/6_final.odb: $(ECO_LAYOUT)/6_final.sum
+	$(ECO_PNR) flow/finish.tcl > $(ECO_LAYOUT)/logs/6_final.log 2>&1 || { tail -20 $(ECO_LAYOUT)/logs/6_final.log; exit 1; }
+	@grep -E "finish step|finish stage" $(ECO_LAYOUT)/logs/6_final.log
+	@cat $(ECO_LAYOUT)/reports/final_checks.rpt $(ECO_LAYOUT)/reports/final_timing.rpt
+
+$(ECO_LAYOUT)/6_final.def $(ECO_LAYOUT)/6_final.v $(ECO_LAYOUT)/6_final.spef: $(ECO_LAYOUT)/6_final.odb
+
+$(ECO_LAYOUT)/6_final.gds.sum: $(ECO_LAYOUT)/6_final.odb FORCE
+	$(call stamp,$(ECO_LAYOUT)/6_final.def flow/gds.py $(LAYOUT_GDS_LEFS) $(LAYOUT_GDS_CELLS) $(LAYOUT_GDS_MAP),$(ECO_GDS_COMMAND))
+
+$(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_final.gds.sum
+	$(ECO_GDS_COMMAND) > $(ECO_LAYOUT)/logs/6_gds.log 2>&1 || { tail -20 $(ECO_LAYOUT)/logs/6_gds.log; exit 1; }
+	@tail -1 $(ECO_LAYOUT)/logs/6_gds.log
+
+# the project's checks on the ECO's final layout, each on the patched copy where it reads RTL or
+# the share-class table, in folders of their own
+ECO_CHECKS_BUILD = $(ECO_DIR)/checks
+ECO_FINAL = $(ECO_LAYOUT)/6_final
+ECO_CHECK_VARIABLES = BUILD=$(ECO_CHECKS_BUILD) FINAL_NETLIST=$(ECO_FINAL).v FINAL_DEF=$(ECO_FINAL).def \
+  FINAL_GDS=$(ECO_FINAL).gds RTL="$(ECO_RTL)" SYNTH_STAGES=$(ECO_SYNTH_DIR)/stages \
+  SCAN_CHAINS=$(ECO_LAYOUT)/reports/scan_chains.rpt SCAN_SHARES_SCRIPT=$(ECO_SRC)/scripts/check_scan_shares.py
+ECO_CLOCK_COMMAND = $(subst $(LAYOUT_DIR)/,$(ECO_LAYOUT)/,$(LAYOUT_CLOCK_COMMAND))
+
+.PHONY: eco-checks eco-scan-shares-selftest
+
+eco-checks: $(ECO_FINAL).gds $(ECO_STAMP)
+	$(MAKE) $(ECO_CHECK_VARIABLES) audit eq-final netlist-four-state scan-shift netlist-cones check-scan-shares
+	$(PYTHON) scripts/check_copies.py $(ECO_FINAL).v
+	$(PYTHON) scripts/check_floorplan.py $(ECO_FINAL).def
+	$(PYTHON) scripts/utilization.py $(ECO_FINAL).def
+	$(ECO_CLOCK_COMMAND) --out $(ECO_LAYOUT)/reports/clock_report.txt
+
+# the self-test also trades a cause flip-flop with one of share a0, and must fail on both links
+# that this makes to join two shares (E-1)
+eco-scan-shares-selftest: $(ECO_FINAL).gds $(ECO_STAMP)
+	$(MAKE) $(ECO_CHECK_VARIABLES) check-scan-shares-selftest SCAN_SHARES_SELFTEST_ARGS="--behind-share 'u_check\.alarm_cause\[0\].*'"

@@ -6,5 +6,35 @@ patience = 4
 
 [files]
 synth = "build/eco/synth/chirk_aes.v"
-def = "build/eco/layout/7_final.def"
-gds = "build/eco/layout/7_final.gds"
+def = "build/eco/layout/6_final.def"
+gds = "build/eco/layout/6_final.gds"
+
+[frozen]
+start = "build/layout/6_final.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+reason = "a functional ECO on release 1.0's routed database: only new cells are placed, in free sites, and every 1.0 cell keeps its place"
+
+# Every 1.0 cell keeps its place, size and connections to the logic that it had: the patch puts
+# one gate in front of each changed register instead of replacing its cone.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# the patch's 60 cells and 470 spares with their tie cells (trial run), with room for 30 repair buffers
+[[goal]]
+figure = "cells_added"
+max = 560
+
+# The patch touches 159 nets. The router also reroutes neighbours of the changed nets and clock
+# trunks, which took the trial run to 317 nets.
+[[goal]]
+figure = "nets_rerouted"
+max = 400
