@@ -51,9 +51,9 @@ def python_expression(function):
             text = disjunction()
             take()
         elif token == "0":
-            text = "0"
+            text = "v['$zero']"
         elif token == "1":
-            text = "(-1)"
+            text = "v['$one']"
         else:
             text = f"v[{token!r}]"
         while peek() == "'":
@@ -222,6 +222,8 @@ class Design:
             cell = self.library.cells[master]
             inputs = {pin: signal[net] for pin, net in pins.items()
                       if cell.directions.get(pin) == "input"}
+            inputs["$zero"] = 0
+            inputs["$one"] = mask
             for pin, function in self.library.functions[master].items():
                 net = pins.get(pin)
                 if net is None or isinstance(net, tuple):
@@ -257,6 +259,126 @@ def stimulus(seed):
         return cache[key]
 
     return values
+
+
+class Diagram:
+    """Reduced ordered binary decision diagrams, for exact checks of a patch term."""
+
+    def __init__(self):
+        self.nodes = [None, None]
+        self.unique = {}
+        self.cache = {}
+        self.levels = {}
+
+    def variable(self, key):
+        if key not in self.levels:
+            self.levels[key] = len(self.levels)
+        return self.make(self.levels[key], 0, 1)
+
+    def make(self, level, low, high):
+        if low == high:
+            return low
+        key = (level, low, high)
+        if key not in self.unique:
+            self.unique[key] = len(self.nodes)
+            self.nodes.append(key)
+        return self.unique[key]
+
+    def level(self, node):
+        return self.nodes[node][0] if node > 1 else float("inf")
+
+    def ite(self, f, g, h):
+        if f == 1:
+            return g
+        if f == 0:
+            return h
+        if g == h:
+            return g
+        if g == 1 and h == 0:
+            return f
+        key = (f, g, h)
+        if key in self.cache:
+            return self.cache[key]
+        top = min(self.level(f), self.level(g), self.level(h))
+
+        def cofactors(node):
+            if node > 1 and self.nodes[node][0] == top:
+                return self.nodes[node][1], self.nodes[node][2]
+            return node, node
+
+        f0, f1 = cofactors(f)
+        g0, g1 = cofactors(g)
+        h0, h1 = cofactors(h)
+        result = self.make(top, self.ite(f0, g0, h0), self.ite(f1, g1, h1))
+        self.cache[key] = result
+        return result
+
+    def fraction(self, node, memo=None):
+        """Share of all assignments for which the function is 1."""
+        memo = {} if memo is None else memo
+        if node <= 1:
+            return float(node)
+        if node not in memo:
+            _, low, high = self.nodes[node]
+            memo[node] = (self.fraction(low, memo) + self.fraction(high, memo)) / 2
+        return memo[node]
+
+
+class Function:
+    """A node of a diagram with the operators that the compiled Liberty functions use."""
+
+    def __init__(self, diagram, node):
+        self.diagram = diagram
+        self.node = node
+
+    def wrap(self, node):
+        return Function(self.diagram, node)
+
+    def __invert__(self):
+        return self.wrap(self.diagram.ite(self.node, 0, 1))
+
+    def __and__(self, other):
+        if isinstance(other, int):
+            return self
+        return self.wrap(self.diagram.ite(self.node, other.node, 0))
+
+    def __or__(self, other):
+        return self.wrap(self.diagram.ite(self.node, 1, other.node))
+
+    def __xor__(self, other):
+        return self.wrap(self.diagram.ite(self.node, self.diagram.ite(other.node, 0, 1), other.node))
+
+
+def exact(design, net, diagram, memo, order):
+    """The function of a net over registers, ports and the outputs of gates, latches and macros."""
+    if net in memo:
+        return memo[net]
+    driver = design.driver.get(net)
+    if driver is None:
+        raise MatchError(f"net {net} has no driver")
+    name, pin = driver
+    if name == "port":
+        if net in HELD:
+            result = Function(diagram, 1 if HELD[net] else 0)
+        else:
+            result = Function(diagram, diagram.variable(order(("port", net))))
+    else:
+        master, pins = design.instances[name]
+        cell = design.library.cells[master]
+        if cell.kind == "flop":
+            result = Function(diagram, diagram.variable(order(("reg", register_name(name)))))
+            if pin == "Q_N":
+                result = ~result
+        elif cell.kind == "comb":
+            values = {"$zero": Function(diagram, 0), "$one": Function(diagram, 1)}
+            for input_pin, input_net in pins.items():
+                if cell.directions.get(input_pin) == "input":
+                    values[input_pin] = exact(design, input_net, diagram, memo, order)
+            result = design.library.functions[master][pin](values)
+        else:
+            result = Function(diagram, diagram.variable(order((cell.kind, name, pin))))
+    memo[net] = result
+    return result
 
 
 def data_pin(cell, name):
@@ -495,32 +617,80 @@ def main():
                                  if cell.directions.get(other_pin) == "input")
         return seen
 
-    def term(old_value, new_value, start):
+    def term(old_net, start):
+        """The term's literals, each exact on a diagram of the old and the new next state."""
+        old_value, new_value = old_signal[old_net], new_signal[start]
         if old_value & ~new_value == 0:
-            kind, target, allowed = "or", new_value & ~old_value, new_value
+            kind = "or"
         elif new_value & ~old_value == 0:
-            kind, target, allowed = "and", old_value & ~new_value, ~new_value & mask
+            kind = "and"
         else:
+            return None
+        diagram = Diagram()
+        order = key_order(start, old_net)
+        old_memo, new_memo = {}, {}
+        old_function = exact(old, old_net, diagram, old_memo, order)
+        new_function = exact(new, start, diagram, new_memo, order)
+        zero, one = Function(diagram, 0), Function(diagram, 1)
+        if kind == "or":
+            target, allowed = new_function & ~old_function, new_function
+        else:
+            target, allowed = old_function & ~new_function, ~new_function
+        if target.node == 0:
+            raise MatchError(f"the next state at {start} does not change")
+        if (old_function & ~new_function).node != 0 and kind == "or" \
+                or (new_function & ~old_function).node != 0 and kind == "and":
             return None
         literals = []
         for net in cone_nets(start):
             if cost(net) > arguments.term_cost:
                 continue
-            value = new_signal[net]
-            if target & ~value == 0 and value != mask:
-                literals.append((value, net, True))
-            if target & value == 0 and value != 0:
-                literals.append((~value & mask, net, False))
+            function = exact(new, net, diagram, new_memo, order)
+            if (target & ~function).node == 0 and function.node != 1:
+                literals.append((function, net, True))
+            if (target & function).node == 0 and function.node != 0:
+                literals.append((~function, net, False))
         chosen = []
-        value = mask
-        while value & ~allowed:
-            best = min(literals, key=lambda item: (bin(value & item[0] & ~allowed).count("1"), cost(item[1]),
-                                                    item[1]), default=None)
-            if best is None or value & best[0] & ~allowed == value & ~allowed or len(chosen) >= arguments.term_size:
+        product = one
+        while (product & ~allowed).node != 0:
+            outside = diagram.fraction((product & ~allowed).node)
+
+            def left(item):
+                return diagram.fraction((product & item[0] & ~allowed).node)
+
+            best = min(literals, key=lambda item: (left(item), cost(item[1]), item[1]), default=None)
+            if best is None or left(best) >= outside or len(chosen) >= arguments.term_size:
                 return None
             chosen.append(best)
-            value &= best[0]
+            product = product & best[0]
+        if (target & ~product).node != 0 or (product & ~allowed).node != 0:
+            raise MatchError(f"the term for {start} is not exact")
         return kind, chosen
+
+    def key_order(*nets):
+        """Sources ordered by their fanout in the cones, so that selects come first."""
+        fanout = Counter()
+        for design, net in ((new, nets[0]), (old, nets[1])):
+            seen, stack = set(), [net]
+            while stack:
+                current = stack.pop()
+                if current in seen:
+                    continue
+                seen.add(current)
+                driver = design.driver.get(current)
+                if driver is None or driver[0] == "port":
+                    fanout[("port", current)] += len(design.loads.get(current, []))
+                    continue
+                master, connections = design.instances[driver[0]]
+                cell = library.cells[master]
+                if cell.kind == "comb":
+                    stack.extend(other for other_pin, other in connections.items()
+                                 if cell.directions.get(other_pin) == "input")
+                elif cell.kind == "flop":
+                    fanout[("reg", register_name(driver[0]))] += len(design.loads.get(current, []))
+        ranked = {key: position for position, (key, _) in
+                  enumerate(sorted(fanout.items(), key=lambda item: (-item[1], str(item[0]))))}
+        return lambda key: ranked.get(key, len(ranked) + hash(str(key)) % 1000003)
 
     def and_tree(nets):
         while len(nets) > 1:
@@ -554,7 +724,7 @@ def main():
         if register in changed:
             old_net = old.instances[target][1][data_pin(old.cell(target), target)]
             start = new.instances[name][1][pin]
-            found = term(old_signal[old_net], new_signal[start], start)
+            found = term(old_net, start)
             if found:
                 kind, literals = found
                 nets = [net_for(source(net)) if positive else inverted(net_for(source(net)))
