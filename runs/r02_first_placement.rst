@@ -11,7 +11,7 @@ after the floorplan and stitched into 29 chains after global placement (27 on co
 .. image:: place.png
    :width: 400
 
-Placement at the slow corner met the milestone's goal of -0.32 ns with margin.
+Placement at the slow corner met the placement target of -0.32 ns with margin.
 
 .. code-block:: text
 
