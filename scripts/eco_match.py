@@ -410,6 +410,7 @@ def main():
                         help="register beside which the new registers sit: their clock, reset and scan neighbour")
     parser.add_argument("--scan-twin", action="append", default=[], metavar="PLAIN=SCAN")
     parser.add_argument("--inverter", required=True)
+    parser.add_argument("--scan-buffer", required=True, help="buffer with pins A and X for the scan enable")
     parser.add_argument("--or-gate", required=True, help="two-input OR with pins A, B and X")
     parser.add_argument("--and-gates", nargs=3, required=True, help="AND gates of two, three and four inputs")
     parser.add_argument("--term-cost", type=int, default=2, help="cells that a literal of a term may take")
@@ -547,7 +548,20 @@ def main():
             return found[1]
         return f"eco_q_{register_name(found[1])}"
 
-    # new registers, as scan flip-flops beside the reference register
+    # new registers, as scan flip-flops beside the reference register, with a scan enable buffer
+    # of their own so that the reference's scan enable net keeps its fanout
+    reference_enable = library.cells[old.instances[reference][0]].scan_enable
+    enable = odb_name(reference_pins[reference_enable], old)
+    reset = odb_name(reference_pins["RESET_B"], old)
+    if added:
+        new_cells.append(("eco_scan_enable", arguments.scan_buffer))
+        enable = new_net("eco_net_scan_enable")
+        pins.append(("eco_scan_enable", "A", odb_name(reference_pins[reference_enable], old)))
+        pins.append(("eco_scan_enable", "X", enable))
+        new_cells.append(("eco_reset", arguments.scan_buffer))
+        reset = new_net("eco_net_reset")
+        pins.append(("eco_reset", "A", odb_name(reference_pins["RESET_B"], old)))
+        pins.append(("eco_reset", "X", reset))
     for register in added:
         name = new.registers[register]
         master, connections = new.instances[name]
@@ -562,13 +576,13 @@ def main():
         new_nets.append(f"eco_q_{register}")
         pins.append((name, "Q", f"eco_q_{register}"))
         for pin, net in connections.items():
-            if pin in cell.clocks or pin == "RESET_B":
-                if pin == "RESET_B" and net != new_reference_pins.get(pin):
-                    raise MatchError(f"{name} has another reset than {arguments.reference}")
+            if pin in cell.clocks:
                 pins.append((name, pin, odb_name(reference_pins[pin], old)))
-        scan = library.cells[scan_master]
-        reference_enable = library.cells[old.instances[reference][0]].scan_enable
-        pins.append((name, scan.scan_enable, odb_name(reference_pins[reference_enable], old)))
+            elif pin == "RESET_B":
+                if net != new_reference_pins.get(pin):
+                    raise MatchError(f"{name} has another reset than {arguments.reference}")
+                pins.append((name, pin, reset))
+        pins.append((name, library.cells[scan_master].scan_enable, enable))
 
     # cells that a copy of a net of the new netlist takes
     costs = {}
@@ -873,11 +887,14 @@ def main():
 
     with open(arguments.tcl, "w") as handle:
         handle.write(f"# written by scripts/eco_match.py from {arguments.old} and {arguments.new}\n")
-        handle.write(f"set eco_cells {tcl_list(new_cells)}\n")
+        handle.write(f"set eco_cells {tcl_list([(odb_name(n, new), m) for n, m in new_cells])}\n")
         handle.write(f"set eco_nets {tcl_list(new_nets)}\n")
         handle.write(f"set eco_pins {tcl_list([(odb_name(n, new), p, net) for n, p, net in pins])}\n")
         handle.write(f"set eco_rewire {tcl_list([(odb_name(n, old), p, net) for n, p, net in rewire])}\n")
-        handle.write(f"set eco_removed {tcl_list([odb_name(n, old) for n in removed])}\n")
+        handle.write(f"set eco_removed {tcl_list(removed)}\n")
+        handle.write(f"set eco_reference {{{reference}}}\n")
+        handle.write(f"set eco_clock_pin {sorted(library.cells[old.instances[reference][0]].clocks)[0]}\n")
+        handle.write(f"set eco_flops {tcl_list([new.registers[r] for r in added])}\n")
 
     lines.append(f"old netlist {arguments.old}: {len(old.instances)} cells, {len(old.registers)} registers")
     lines.append(f"new netlist {arguments.new}: {len(new.instances)} cells, {len(new.registers)} registers")
