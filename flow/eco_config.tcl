@@ -1,6 +1,7 @@
 # release 1.1, the functional ECO on release 1.0's routed database
 set eco_start [setting ECO_START $root/build/layout/6_final.odb]
 set eco_plan [setting ECO_PLAN $layout_dir/patch_plan.tcl]
+set eco_clock_fanout 8
 
 # Spares: one cluster of each tile of a grid over the core that holds standard cells, and a
 # second one where the tile holds more than 1.5 times the mean, which puts them in the lanes and

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] eco_config.tcl]
 set_thread_count $back_end_threads
 set stage_start [clock seconds]
 file mkdir $layout_dir/reports
+file delete $layout_dir/reports/eco_patch_timing.rpt
 
 proc step_done {name} {
   global step_start
@@ -166,15 +167,73 @@ if {[llength $unplaced] > 0} {
 source [file join [file dirname [info script]] eco_spares.tcl]
 step_done initial_places
 
+set statuses {}
 foreach inst $frozen_cells {
+  lappend statuses [$inst getPlacementStatus]
   $inst setPlacementStatus LOCKED
 }
 detailed_placement
-foreach inst $frozen_cells {
-  $inst setPlacementStatus PLACED
+foreach inst $frozen_cells status $statuses {
+  $inst setPlacementStatus $status
 }
 global_connect
 check_placement -verbose
+
+# The reference register's clock leaf is full, so each new flip-flop takes the nearest leaf of
+# the same tree that has room.
+set reference [$block findInst $eco_reference]
+set reference_clock [[$reference findITerm $eco_clock_pin] getNet]
+regsub {_leaf_[0-9]+_} [$reference_clock getName] {_leaf_*_} leaf_pattern
+set leaves {}
+foreach net [$block getNets] {
+  if {[string match $leaf_pattern [$net getName]]} {
+    lappend leaves $net
+  }
+}
+proc sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+proc driver_place {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  error "clock net [$net getName] has no driver"
+}
+foreach name $eco_flops {
+  set flop [$block findInst $name]
+  if {$flop eq "NULL"} {
+    error "no new flip-flop $name"
+  }
+  lassign [$flop getLocation] x y
+  set best {}
+  foreach net $leaves {
+    if {[sinks $net] >= $eco_clock_fanout} {
+      continue
+    }
+    lassign [driver_place $net] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of [$reference_clock getName]'s tree has room for $name"
+  }
+  set iterm [$flop findITerm $eco_clock_pin]
+  touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [lindex $best 1]
+  puts "clock: $name on [[lindex $best 1] getName], [expr {[lindex $best 0] / $dbu}] um from its driver"
+}
+
 foreach inst [concat $added $spares] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -204,10 +263,63 @@ if {$overflow > 0} {
 puts "patch: $rerouted nets routed again"
 step_done global_route
 
+# Slew, capacitance and timing are repaired on the patch's nets alone: every 1.0 cell and net is
+# held, so the repair buffers or resizes only new cells.
+estimate_parasitics -global_routing
+report_scenes eco_patch $layout_dir/reports/eco_patch_timing.rpt
+set new_names [dict create]
+foreach inst [concat $added $spares] {
+  dict set new_names [$inst getName] 1
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch] && ![dict exists $new_names [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isDoNotTouch] && ![dict exists $touched [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+set before [llength [$block getInsts]]
+global_route -start_incremental
+repair_electrical
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+}
+if {[worst_slack -min] < 0} {
+  repair_timing -hold -hold_margin $routed_hold_margin -skip_pin_swap
+}
+foreach inst $frozen_cells {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $frozen_cells status $statuses {
+  $inst setPlacementStatus $status
+}
+file delete $congestion_report
+global_route -end_incremental -congestion_report_file $congestion_report
+set overflow [overflow_entries $congestion_report]
+if {$overflow > 0} {
+  error "the repair left $overflow gcell edges over capacity"
+}
+foreach object $held {
+  $object setDoNotTouch 0
+}
+set repair_cells [expr {[llength [$block getInsts]] - $before}]
+puts "patch: the repair added $repair_cells cells"
+estimate_parasitics -global_routing
+report_scenes eco_repair $layout_dir/reports/eco_patch_timing.rpt
+step_done repair
+
 set report [open $layout_dir/reports/eco_patch.rpt w]
 puts $report "start cells    $start_cells (fill excluded)"
 puts $report "cells added    [llength $added]"
 puts $report "spare cells    [llength $spares]"
+puts $report "repair cells   $repair_cells"
 puts $report "cells removed  $removed"
 puts $report "nets emptied   $emptied"
 puts $report "nets touched   $rerouted"
