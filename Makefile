@@ -163,7 +163,7 @@ CI_DIR = $(BUILD)/ci
 TESTS = model-test sim-rtl signoff-function synth eq eq-selftest audit-selftest check-copies check-copies-selftest \
         place eq-place check-floorplan check-floorplan-selftest utilization audit-place signoff-early \
         final-checks check-floorplan-band-selftest netlist-cones-selftest check-scan-shares-selftest scan-shift-selftest \
-        netlist-four-state-selftest fault-campaign-netlist-selftest signoff-routed
+        netlist-four-state-selftest fault-campaign-netlist-selftest signoff-routed eco-test
 
 # make stops at the first failure, so reaching the end means every step passed
 test: $(TESTS)
@@ -236,8 +236,8 @@ EQ_FINAL_DIR = $(BUILD)/eq_final
 
 .PHONY: signoff signoff-run final-checks eq-final
 
-signoff: signoff-run final-checks fault-campaign fault-campaign-netlist views views-selftest
-	@echo "signoff: the sign-off command and the project's checks finished; see $(SIGNOFF_OUT)/report.json"
+signoff: signoff-run final-checks fault-campaign fault-campaign-netlist views views-selftest eco-signoff
+	@echo "signoff: the sign-off command and the project's checks finished on 1.0 and 1.1; see $(SIGNOFF_OUT)/report.json and $(ECO_SIGNOFF_OUT)/report.json"
 
 # SIGNOFF_RUN_ARGS=--record writes the run's figures to runs/signoff.csv, and --release applies
 # the release bars
@@ -299,7 +299,8 @@ netlist-cones-selftest: $(FINAL_NETLIST) $(CELL_LIB_SLOW)
 # two flip-flops of different share classes, nor bring a flip-flop with a mixed D cone a share that
 # makes two shares of one set with its cone (scripts/share_classes.py).
 SCAN_SHARES_DIR = $(BUILD)/scan_shares
-SCAN_SHARES_COMMAND = $(PYTHON) scripts/check_scan_shares.py --netlist $(FINAL_NETLIST) \
+SCAN_SHARES_SCRIPT ?= scripts/check_scan_shares.py
+SCAN_SHARES_COMMAND = $(PYTHON) $(SCAN_SHARES_SCRIPT) --netlist $(FINAL_NETLIST) \
                       --liberty $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) --out $(SCAN_SHARES_DIR)
 
 .PHONY: check-scan-shares check-scan-shares-selftest
@@ -311,7 +312,7 @@ check-scan-shares: $(FINAL_NETLIST) $(FINAL_DEF) $(CELL_LIB_SLOW)
 # in their chains, in the other a flip-flop of group a1/p01 and one of share a1. The self-test
 # passes only when the check fails on exactly the links that each swap makes to join two shares.
 check-scan-shares-selftest: $(FINAL_NETLIST) $(CELL_LIB_SLOW)
-	$(SCAN_SHARES_COMMAND) --selftest
+	$(SCAN_SHARES_COMMAND) --selftest $(SCAN_SHARES_SELFTEST_ARGS)
 
 # a pattern shifted through every scan chain of the final netlist, in shift mode, one clock at a time
 SCAN_SHIFT_DIR = $(BUILD)/scan_shift
@@ -339,8 +340,9 @@ NETLIST_SIM_MODELS = $(CELL_KIT)/verilog/sg13g2_udp.v $(CELL_KIT)/verilog/sg13g2
                      $(SRAM_KIT)/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_KIT)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
                      $(SRAM_KIT)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 NETLIST_SIM_WALL_S = 1200
+NETLIST_TB ?= tb/netlist/chirk_netlist_tb.sv
 netlist_sim_command = mkdir -p $(1); \
-  printf '%s\n' +define+FUNCTIONAL $(NETLIST_SIM_MODELS) $(2) tb/netlist/chirk_netlist_tb.sv > $(1)/files.f; \
+  printf '%s\n' +define+FUNCTIONAL $(NETLIST_SIM_MODELS) $(2) $(NETLIST_TB) > $(1)/files.f; \
   timeout $(NETLIST_SIM_WALL_S) $(call netlist_sim,$(1)/files.f,chirk_netlist_tb) > $(1)/sim.log 2>&1; \
   status=$$?; last=$$(grep -E '^NETLIST (PASS|FAIL)$$' $(1)/sim.log | tail -n 1)
 

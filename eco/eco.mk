@@ -72,7 +72,7 @@ eco-function: $(ECO_STAMP)
 
 # what CI runs of release 1.1: the patched bench and the patched synthesis (the ECO's layout, its
 # sign-off and the checks on it run in make signoff)
-eco-test: eco-sim-rtl eco-synth eco-eq eco-function
+eco-test: eco-sim-rtl eco-sim-cause eco-synth eco-function
 
 # the layout ECO on release 1.0's final database, each stage saving its database
 ECO_LAYOUT = $(ECO_DIR)/layout
@@ -81,7 +81,7 @@ ECO_MATCH_INPUTS = $(LAYOUT_DIR)/6_final.v $(ECO_SYNTH_NETLIST) $(CELL_LIB_SLOW)
                    $(LAYOUT_DIR)/reports/scan_chains.rpt scripts/eco_match.py scripts/netlist_cones.py scripts/verilog_netlist.py
 ECO_MATCH_COMMAND = $(PYTHON) scripts/eco_match.py --old $(LAYOUT_DIR)/6_final.v --new $(ECO_SYNTH_NETLIST) \
   --liberty $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) --reference u_check.alarm $(addprefix --scan-twin ,$(ECO_SCAN_TWINS)) \
-  --inverter sg13g2_inv_2 --or-gate sg13g2_or2_2 --and-gates sg13g2_and2_2 sg13g2_and3_2 sg13g2_and4_2 \
+  --inverter sg13g2_inv_2 --scan-buffer sg13g2_buf_2 --or-gate sg13g2_or2_2 --and-gates sg13g2_and2_2 sg13g2_and3_2 sg13g2_and4_2 \
   --chains $(LAYOUT_DIR)/reports/scan_chains.rpt --chain-max 600 --tcl $(ECO_LAYOUT)/patch_plan.tcl \
   --report $(ECO_LAYOUT)/reports/patch_match.txt --chains-out $(ECO_LAYOUT)/reports/scan_chains.rpt
 ECO_FLOW_SCRIPTS = flow/config.tcl flow/eco_config.tcl
@@ -150,7 +150,8 @@ ECO_CHECKS_BUILD = $(ECO_DIR)/checks
 ECO_FINAL = $(ECO_LAYOUT)/6_final
 ECO_CHECK_VARIABLES = BUILD=$(ECO_CHECKS_BUILD) FINAL_NETLIST=$(ECO_FINAL).v FINAL_DEF=$(ECO_FINAL).def \
   FINAL_GDS=$(ECO_FINAL).gds RTL="$(ECO_RTL)" SYNTH_STAGES=$(ECO_SYNTH_DIR)/stages \
-  SCAN_CHAINS=$(ECO_LAYOUT)/reports/scan_chains.rpt SCAN_SHARES_SCRIPT=$(ECO_SRC)/scripts/check_scan_shares.py
+  SCAN_CHAINS=$(ECO_LAYOUT)/reports/scan_chains.rpt SCAN_SHARES_SCRIPT=$(ECO_SRC)/scripts/check_scan_shares.py \
+  NETLIST_TB=$(ECO_SRC)/tb/netlist/chirk_netlist_tb.sv
 ECO_CLOCK_COMMAND = $(subst $(LAYOUT_DIR)/,$(ECO_LAYOUT)/,$(LAYOUT_CLOCK_COMMAND))
 
 .PHONY: eco-checks eco-scan-shares-selftest
@@ -166,3 +167,41 @@ eco-checks: $(ECO_FINAL).gds $(ECO_STAMP)
 # that this makes to join two shares (E-1)
 eco-scan-shares-selftest: $(ECO_FINAL).gds $(ECO_STAMP)
 	$(MAKE) $(ECO_CHECK_VARIABLES) check-scan-shares-selftest SCAN_SHARES_SELFTEST_ARGS="--behind-share 'u_check\.alarm_cause\[0\].*'"
+
+# the picture of the spares and the patch's cells
+ECO_PICTURE = $(ECO_LAYOUT)/eco_cells.png
+
+$(ECO_PICTURE): $(ECO_FINAL).def flow/eco_picture.py
+	$(LAYOUT_GDS_PYTHON) flow/eco_picture.py --def $(ECO_FINAL).def $(addprefix --lef ,$(filter %.lef,$(LAYOUT_MACRO_VIEWS))) \
+	  --new 'eco_' --new 'u_check\.alarm_cause' --out $@
+
+# hand-off views of 1.1, made from the ECO's final database by 1.0's recipe
+ECO_VIEWS_VARIABLES = VIEWS_LAYOUT_DIR=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_DIR)/views VIEWS_WORK=$(ECO_DIR)/views_work
+
+.PHONY: eco-views eco-signoff eco-signoff-run
+
+eco-views: $(ECO_FINAL).gds
+	$(MAKE) $(ECO_VIEWS_VARIABLES) views views-selftest
+
+# the whole sign-off of 1.1, after 1.0's in make signoff, since one runs at a time
+ECO_SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)_eco
+
+eco-signoff-run: $(ECO_SYNTH_NETLIST) $(ECO_FINAL).def $(ECO_FINAL).gds $(ECO_STAMP) \
+                 $(if $(filter signoff,$(MAKECMDGOALS)),| signoff-run)
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 12 --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_RUN_ARGS)
+
+eco-signoff: eco-signoff-run eco-eq eco-checks eco-scan-shares-selftest eco-views $(ECO_PICTURE)
+	@echo "eco-signoff: the sign-off of 1.1 and the project's checks on it finished; see $(ECO_SIGNOFF_OUT)/report.json"
+
+# the alarm cause bench, which flips copies inside the design and so is not one of the sign-off's runs
+ECO_CAUSE_DIR = $(ECO_DIR)/sim_cause
+
+.PHONY: eco-sim-cause
+
+eco-sim-cause: $(ECO_STAMP)
+	mkdir -p $(ECO_CAUSE_DIR)
+	printf '%s\n' $(ECO_RTL) $(SIM_MODELS) $(ECO_SRC)/tb/chirk_cause_tb.sv > $(ECO_CAUSE_DIR)/files.f
+	@$(SIM_RUN) -f $(ECO_CAUSE_DIR)/files.f +define+FUNCTIONAL --top chirk_cause_tb --seed 1 > $(ECO_CAUSE_DIR)/cause.log 2>&1; \
+	  status=$$?; last=$$(grep -E "BENCH (PASS|FAIL)" $(ECO_CAUSE_DIR)/cause.log | tail -n 1); \
+	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then echo "simulator alarm cause bench: FAIL (exit $$status), see $(ECO_CAUSE_DIR)/cause.log"; exit 1; fi; \
+	  echo "simulator alarm cause bench: $$last"

@@ -328,9 +328,24 @@ def selftest(args, cells, folder):
     # a p01 flop next to two a1 flops, and an a1 flop fed by a p01 flop and feeding one
     mixed_caught = swap("mixed", first, second, {(second[1], first[2]), (second[2], first[3])})
 
-    caught = shares_caught and mixed_caught
+    cases = [shares_caught, mixed_caught]
+    # a flop of class none with a mixed cone, such as the alarm cause register, behind a share
+    if args.behind_share:
+        second = None
+        for port, order in sorted(chains.items()):
+            for before, flop, after in zip(order, order[1:], order[2:]):
+                if re.fullmatch(args.behind_share, flop) and second is None:
+                    second = (port, before, flop, after)
+        if second is None:
+            raise CheckError(f"self-test: no flip-flop {args.behind_share} inside a chain")
+        first = inner(lambda name: name == "a0", second[0])
+        if first is None:
+            raise CheckError("self-test: no chain holds a run of three flip-flops of a0")
+        cases.append(swap("behind", first, second, {(first[1], second[2]), (first[2], second[3])}))
+
+    caught = all(cases)
     print(f"scan shares self-test: {'PASS' if caught else 'FAIL'}, the check failed on "
-          f"{shares_caught + mixed_caught} of 2 swapped netlists")
+          f"{sum(cases)} of {len(cases)} swapped netlists")
     return caught
 
 
@@ -341,6 +356,8 @@ def main():
     parser.add_argument("--def", dest="def_path", help="placed layout, for the length of each chain")
     parser.add_argument("--out", required=True)
     parser.add_argument("--selftest", action="store_true", help="check a copy whose chains join two shares")
+    parser.add_argument("--behind-share", metavar="FLOP",
+                        help="in the self-test, also trade this flip-flop with one of share a0")
     args = parser.parse_args()
     folder = Path(args.out)
     try:
