@@ -341,7 +341,9 @@ def selftest(args, cells, folder):
         first = inner(lambda name: name == "a0", second[0])
         if first is None:
             raise CheckError("self-test: no chain holds a run of three flip-flops of a0")
-        cases.append(swap("behind", first, second, {(first[1], second[2]), (first[2], second[3])}))
+        # the a0 flop in the other place joins nothing unless the next flop's cone holds shares,
+        # which the cause bits other than bit 0 do not
+        cases.append(swap("behind", first, second, {(first[1], second[2])}))
 
     caught = all(cases)
     print(f"scan shares self-test: {'PASS' if caught else 'FAIL'}, the check failed on "
