@@ -396,7 +396,8 @@ def odb_name(net, design):
 
 
 def tcl_list(items):
-    return "{" + " ".join("{" + " ".join(str(field) for field in item) + "}" if isinstance(item, tuple)
+    """A Tcl list whose words keep their backslashes, as the router's escaped names need."""
+    return "{" + " ".join("{" + " ".join("{" + str(field) + "}" for field in item) + "}" if isinstance(item, tuple)
                           else "{" + str(item) + "}" for item in items) + "}"
 
 
