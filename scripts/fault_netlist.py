@@ -3,7 +3,9 @@
 
 The targets are the state elements that scripts/check_copies.py pairs between set A and set B and
 that scripts/fault_targets.py lists as control. The campaign exits with 1 on a block that leaves
-wrong without dout_fault, on a run that cannot run, and on an element it cannot place.
+wrong without dout_fault, on a lost block, on a faulted block without an alarm, on a run that cannot
+run, and on an element it cannot place. From ID version 2 on, an alarm that leaves ALARM_CAUSE 0 at
+the end of the run fails too.
 """
 
 import argparse
@@ -20,11 +22,10 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import check_copies  # noqa: E402
 import fault_campaign  # noqa: E402
-import fault_targets  # noqa: E402
 from verilog_netlist import register_name  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
-BENCH = ROOT / "tests/fault/chirk_fault_netlist_tb.sv"
+BENCH_NAME = "chirk_fault_netlist_tb.sv"
 TOP = "chirk_fault_netlist_tb"
 INCLUDE = "netlist_targets.svh"
 CASES = ROOT / "tests/cases"
@@ -63,7 +64,7 @@ def read_models(paths):
 
 # targets
 
-def find_targets(netlist_path, cells):
+def find_targets(netlist_path, cells, lists):
     """Control targets in the order of the RTL list, each with its bits' instances, and what was left out."""
     instances = check_copies.read_instances(netlist_path)
     elements = {}
@@ -82,10 +83,10 @@ def find_targets(netlist_path, cells):
                 else:
                     unpaired.append(name)
 
-    items = fault_targets.targets()
+    items = lists.targets()
     registers = {item["path"]: item for item in items if not item["gate"]}
     gates = [item for item in items if item["gate"]]
-    data = {name for names in fault_targets.DATA.values() for name in names}
+    data = {name for names in lists.DATA.values() for name in names}
     bits = collections.defaultdict(dict)
     left_out = collections.Counter()
     errors = [f"{name} has no set B twin" for name in unpaired[:10]]
@@ -113,7 +114,7 @@ def find_targets(netlist_path, cells):
         bits[item["name"]][bit] = element
 
     targets = [dict(item, bits=bits[item["name"]]) for item in items if item["name"] in bits]
-    probe_path, probe_width = fault_targets.PROBE
+    probe_path, probe_width = lists.PROBE
     probe = elements.get(f"{probe_path}[{PROBE_BIT}]")
     if probe is None:
         errors.append(f"no flip-flop for the probe bit {probe_path}[{PROBE_BIT}]")
@@ -215,22 +216,23 @@ def net_reference(text):
 # simulation
 
 def run_group(args, folder, targets, cells, jobs):
-    """Run every (target, bit, point) of jobs on one build; the result n is that of jobs[n]."""
+    """Run every (target, bit, point, plusargs...) of jobs on one build; the result n is that of jobs[n]."""
     if folder.exists():
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
-    flipped = {(target, bit) for target, bit, _ in jobs if target >= 0}
+    flipped = {(target, bit) for target, bit, *_ in jobs if target >= 0}
     (folder / INCLUDE).write_text(render(targets, cells, args.netlist, flipped))
     files = folder / "files.f"
+    bench = args.tests / BENCH_NAME
     files.write_text("\n".join(["+define+FUNCTIONAL"] + [str(Path(path).resolve()) for path in args.models]
-                               + [str(Path(args.netlist).resolve()), f"+incdir+{folder.resolve()}", f"+incdir+{BENCH.parent.resolve()}", str(BENCH)]) + "\n")
+                               + [str(Path(args.netlist).resolve()), f"+incdir+{folder.resolve()}", f"+incdir+{args.tests.resolve()}", str(bench)]) + "\n")
     cache = folder / "cache"
     values = {"files": str(files.resolve()), "top": TOP, "cache": str(cache.resolve())}
     command = [re.sub(r"\{(\w+)\}", lambda match: values[match.group(1)], word) for word in shlex.split(args.simulator)]
     outputs = []
     with (folder / "sim.log").open("w") as log:
-        for target, bit, point in jobs:
-            plusargs = [f"+target={target}", f"+bit={bit}", f"+point={point}", f"+cases={CASES}"]
+        for target, bit, point, *extra in jobs:
+            plusargs = [f"+target={target}", f"+bit={bit}", f"+point={point}", f"+cases={CASES}", *extra]
             log.write(f"RUN {' '.join(command + plusargs)}\n")
             try:
                 result = subprocess.run(command + plusargs, cwd=folder, capture_output=True, text=True,
@@ -243,7 +245,7 @@ def run_group(args, folder, targets, cells, jobs):
     return outputs
 
 
-def judge(status, output, expect, targeted):
+def judge(status, output, expect, targeted, cause=False):
     if status != 0:
         tail = (output or "").strip().splitlines()[-1:]
         return "error", "", f"{status}: {tail}"
@@ -256,7 +258,7 @@ def judge(status, output, expect, targeted):
     if "NOT FLIPPED" in output:
         line = next(line for line in output.splitlines() if line.startswith("NOT FLIPPED"))
         return "error", "", line
-    return fault_campaign.classify(output, expect, targeted)
+    return fault_campaign.classify(output, expect, targeted, cause)
 
 
 # summary
@@ -272,8 +274,8 @@ def read_reference(path):
     return reference
 
 
-def summarize(args, targets, left_out, results, elapsed, reference):
-    classes = fault_campaign.CLASSES
+def summarize(args, targets, left_out, results, elapsed, reference, cause):
+    classes = fault_campaign.CLASSES + ([fault_campaign.NO_CAUSE] if cause else [])
     lines = []
     selected = {index for index, *_ in results}
     bits = sum(len(targets[index]["bits"]) for index in selected)
@@ -283,6 +285,9 @@ def summarize(args, targets, left_out, results, elapsed, reference):
     lines.append(f"targets: {len(selected)} registers and gates, {bits} bits ({elements['flip-flop']} flip-flops, "
                  f"{elements['gate']} clock gates), {len(args.points)} points, {len(results)} runs")
     lines.append(f"run time: {elapsed:.0f} s, {args.threads} processes")
+    if cause:
+        lines.append(f"ALARM_CAUSE: ID reads version {fault_campaign.CAUSE_VERSION}, read at the end of every run, "
+                     f"an alarm that leaves it 0 is class {fault_campaign.NO_CAUSE}")
     if left_out:
         lines.append("paired data flip-flops, not flipped: " + ", ".join(f"{name} ({count})"
                                                                   for name, count in sorted(left_out.items())))
@@ -302,6 +307,10 @@ def summarize(args, targets, left_out, results, elapsed, reference):
     for point in args.points:
         row = collections.Counter(kind for _, _, where, kind, _, _ in results if where == point)
         lines.append(f"{point:<20}" + "".join(f"{row.get(kind, 0):>20}" for kind in classes))
+    if cause:
+        lines += fault_campaign.cause_table(
+            [(unit, [fault_campaign.cause_of(result[5]) for result in results if targets[result[0]]["unit"] == unit])
+             for unit in units], "ALARM_CAUSE bit")
 
     if reference:
         pairs = collections.Counter()
@@ -324,7 +333,7 @@ def summarize(args, targets, left_out, results, elapsed, reference):
         for (name, bit, point), before, after in differ:
             lines.append(f"DIFFERS: {name} bit {bit} at {point}: RTL {before}, netlist {after}")
 
-    listed = [result for result in results if result[3] in ("FAIL", "error", "hang", "detected, no alarm")]
+    listed = [result for result in results if result[3] in fault_campaign.FAILING]
     if listed:
         lines.append("")
     for index, bit, point, kind, _, detail in listed:
@@ -335,9 +344,10 @@ def summarize(args, targets, left_out, results, elapsed, reference):
 def campaign(args, build):
     started = time.monotonic()
     build.mkdir(parents=True, exist_ok=True)
-    errors = fault_targets.check_rtl(ROOT / "rtl")
+    lists = fault_campaign.load_target_list(args.target_list)
+    errors = lists.check_rtl(args.rtl)
     cells = read_models(args.models)
-    targets, left_out, target_errors = find_targets(args.netlist, cells)
+    targets, left_out, target_errors = find_targets(args.netlist, cells, lists)
     errors += target_errors
     for error in errors:
         print(f"netlist fault campaign: {error}")
@@ -349,17 +359,40 @@ def campaign(args, build):
     if not selected:
         print(f"netlist fault campaign: no target matches {args.only}")
         return 1, {}
+    names = [item["name"] for item in targets]
+    if fault_campaign.ALARM_PROBE not in names:
+        print(f"netlist fault campaign: no target {fault_campaign.ALARM_PROBE} for the ALARM_CAUSE checks")
+        return 1, {}
     expect = fault_campaign.read_hex(CASES / "kat_expect.hex")
 
     # The bench must pass without a fault and must see a flipped output data bit as a failure,
-    # or the campaign could not tell a wrong block from a right one.
-    checks = [(-1, 0, "none"), (probe, PROBE_BIT, "output")]
+    # or the campaign could not tell a wrong block from a right one. The clean run reads ID too,
+    # and from version 2 on a detected flip must leave ALARM_CAUSE set, and must fail with the
+    # register cleared before the read.
+    alarm = names.index(fault_campaign.ALARM_PROBE)
+    checks = [(-1, 0, "none", "+read_cause"), (probe, PROBE_BIT, "output", "+read_cause"),
+              (alarm, 0, "r5p9", "+read_cause"), (alarm, 0, "r5p9", "+read_cause", "+clear_cause")]
     outputs = run_group(args, build / "check", targets, cells, checks)
-    for what, row, wanted in (("clean run", 0, "masked"), ("data probe", 1, "FAIL")):
-        kind, later, detail = judge(*outputs[row], expect, row > 0)
-        if kind != wanted or later:
-            print(f"netlist fault campaign: the {what} gave {kind} ({detail}), expected {wanted}")
+    status, output = outputs[0]
+    version = fault_campaign.id_version(output or "") if status == 0 else None
+    if version not in (1, fault_campaign.CAUSE_VERSION):
+        print(f"netlist fault campaign: the clean run read ID version {version}, "
+              f"expected 1 or {fault_campaign.CAUSE_VERSION}")
+        return 1, {}
+    cause = version == fault_campaign.CAUSE_VERSION
+    if args.alarm_cause and not cause:
+        print(f"netlist fault campaign: ID reads version {version}, so the netlist has no ALARM_CAUSE to judge")
+        return 1, {}
+    # the self-test's netlist hides dout_fault, so the alarm probes are judged only on the real one
+    wanted = [("clean run", "masked"), ("data probe", "FAIL")]
+    if cause and not args.selftest:
+        wanted += [("alarm probe", "detected"), ("cleared cause probe", fault_campaign.NO_CAUSE)]
+    for row, (what, kind_wanted) in enumerate(wanted):
+        kind, later, detail = judge(*outputs[row], expect, row > 0, cause)
+        if kind != kind_wanted or later:
+            print(f"netlist fault campaign: the {what} gave {kind} ({detail}), expected {kind_wanted}")
             return 1, {}
+    extra = ("+read_cause",) if cause else ()
 
     # Every forced net slows the whole simulation, so each build holds the forces of a few bits only.
     flips = [(index, bit) for index in selected for bit in sorted(targets[index]["bits"])]
@@ -370,14 +403,14 @@ def campaign(args, build):
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
         futures = []
         for number, group in enumerate(groups):
-            jobs = [(index, bit, point) for index, bit in group for point in args.points]
+            jobs = [(index, bit, point, *extra) for index, bit in group for point in args.points]
             futures.append((jobs, pool.submit(run_group, args, runs / f"{number:04d}", targets, cells, jobs)))
         jobs = [job for group_jobs, _ in futures for job in group_jobs]
         outputs = [output for _, future in futures for output in future.result()]
 
     results = []
-    for (index, bit, point), (status, output) in zip(jobs, outputs):
-        kind, later, detail = judge(status, output, expect, True)
+    for (index, bit, point, *_), (status, output) in zip(jobs, outputs):
+        kind, later, detail = judge(status, output, expect, True, cause)
         results.append((index, bit, point, kind, later, detail))
     elapsed = time.monotonic() - started
 
@@ -386,12 +419,11 @@ def campaign(args, build):
         for index, bit, point, kind, later, detail in results:
             instance = targets[index]["bits"][bit]["instance"]
             handle.write(f"{targets[index]['name']}\t{bit}\t{point}\t{kind}\t{later or 'correct'}\t{instance}\t{detail}\n")
-    text, counts = summarize(args, targets, left_out, results, elapsed, read_reference(args.compare))
+    text, counts = summarize(args, targets, left_out, results, elapsed, read_reference(args.compare), cause)
     (build / "summary.txt").write_text(text)
     print(text, end="")
-    failed = counts.get("FAIL", 0) + counts.get("error", 0)
-    print(f"netlist fault campaign: {'FAIL' if failed else 'PASS'} ({counts.get('FAIL', 0)} wrong without "
-          f"dout_fault, {counts.get('error', 0)} runs that could not run)")
+    failed, message = fault_campaign.verdict("netlist fault campaign", counts, cause)
+    print(message)
     return (1 if failed else 0), counts
 
 
@@ -441,8 +473,16 @@ def main():
     parser.add_argument("--points", nargs="+", default=fault_campaign.POINTS)
     parser.add_argument("--compare", help="results.tsv of the RTL campaign")
     parser.add_argument("--selftest", action="store_true")
+    parser.add_argument("--rtl", type=Path, default=Path("rtl"), help="folder of the RTL")
+    parser.add_argument("--tests", type=Path, default=Path("tests/fault"), help="folder of the bench and its shared part")
+    parser.add_argument("--target-list", type=Path, default=Path("scripts/fault_targets.py"),
+                        help="the script that lists the targets")
+    parser.add_argument("--alarm-cause", action="store_true",
+                        help="fail unless ID reads version 2, so that ALARM_CAUSE is judged")
     args = parser.parse_args()
-    build = args.build if args.build.is_absolute() else ROOT / args.build
+    build = fault_campaign.from_root(args.build)
+    args.rtl = fault_campaign.from_root(args.rtl)
+    args.tests = fault_campaign.from_root(args.tests)
     try:
         for path in [args.netlist] + args.models:
             if not Path(path).is_file():

@@ -3,10 +3,19 @@ PYTHON ?= python3
 FAULT_BUILD ?= build/fault
 FAULT_THREADS ?= 4
 
+# Release 1.1 points these at its patched copy (eco/fault.mk). --alarm-cause makes both campaigns
+# fail unless ID reads version 2, where every alarm must leave ALARM_CAUSE set.
+FAULT_RTL ?= rtl
+FAULT_TESTS ?= tests/fault
+FAULT_TARGET_LIST ?= scripts/fault_targets.py
+FAULT_ALARM_CAUSE ?=
+FAULT_SOURCES = --rtl $(FAULT_RTL) --tests $(FAULT_TESTS) --target-list $(FAULT_TARGET_LIST) $(FAULT_ALARM_CAUSE)
+FAULT_COMMAND = $(PYTHON) scripts/fault_campaign.py --build $(FAULT_BUILD) --threads $(FAULT_THREADS) $(FAULT_SOURCES)
+
 .PHONY: fault-campaign fault-targets fault-targets-selftest
 
 fault-campaign:
-	$(PYTHON) scripts/fault_campaign.py --build $(FAULT_BUILD) --threads $(FAULT_THREADS)
+	$(FAULT_COMMAND)
 
 fault-targets:
 	$(PYTHON) scripts/fault_targets.py --out tests/fault/targets.sv
@@ -27,19 +36,26 @@ FAULT_NETLIST_BUILD ?= build/fault_netlist
 FAULT_NETLIST_THREADS ?= 2
 FAULT_NETLIST_OPTIONS ?=
 FAULT_NETLIST_COMMAND = $(PYTHON) scripts/fault_netlist.py --netlist $(FAULT_NETLIST) --models $(NETLIST_SIM_MODELS) \
-                        --simulator "$(call netlist_fault_sim,{files},{top},{cache})" --threads $(FAULT_NETLIST_THREADS)
+                        --simulator "$(call netlist_fault_sim,{files},{top},{cache})" --threads $(FAULT_NETLIST_THREADS) \
+                        $(FAULT_SOURCES)
 FAULT_NETLIST_TOOL_CHECK = @test -n '$(value netlist_fault_sim)' || \
                            { echo "netlist fault campaign: FAIL, tools/tools.mk defines no netlist_fault_sim"; exit 1; }
 
-.PHONY: fault-campaign-netlist fault-campaign-netlist-selftest
-
 # the RTL campaign's results, where present, are set beside each run's class
-fault-campaign-netlist: $(FAULT_NETLIST)
-	$(FAULT_NETLIST_TOOL_CHECK)
-	$(FAULT_NETLIST_COMMAND) --build $(FAULT_NETLIST_BUILD) $(FAULT_NETLIST_OPTIONS) $(if $(wildcard $(FAULT_BUILD)/results.tsv),--compare $(FAULT_BUILD)/results.tsv)
+FAULT_NETLIST_RUN = $(FAULT_NETLIST_COMMAND) --build $(FAULT_NETLIST_BUILD) $(FAULT_NETLIST_OPTIONS) \
+                    $(if $(wildcard $(FAULT_BUILD)/results.tsv),--compare $(FAULT_BUILD)/results.tsv)
 
 # A copy of the netlist has dout_fault tied low. Both copies' busy bits, flipped in round 5, are
 # detected in the netlist, so the self-test passes only when the campaign judges such runs FAIL.
+FAULT_NETLIST_SELFTEST = $(FAULT_NETLIST_COMMAND) --build $(FAULT_NETLIST_BUILD) --selftest \
+                         --only 'u_seq\.u_control_[ab]\.busy$$' --points r5p9
+
+.PHONY: fault-campaign-netlist fault-campaign-netlist-selftest
+
+fault-campaign-netlist: $(FAULT_NETLIST)
+	$(FAULT_NETLIST_TOOL_CHECK)
+	$(FAULT_NETLIST_RUN)
+
 fault-campaign-netlist-selftest: $(FAULT_NETLIST)
 	$(FAULT_NETLIST_TOOL_CHECK)
-	$(FAULT_NETLIST_COMMAND) --build $(FAULT_NETLIST_BUILD) --selftest --only 'u_seq\.u_control_[ab]\.busy$$' --points r5p9
+	$(FAULT_NETLIST_SELFTEST)

@@ -10,7 +10,9 @@
   localparam realtime CORE_PERIOD = 6.45ns;
   localparam realtime CFG_PERIOD = 20.0ns;
   localparam realtime TRNG_PERIOD = 41.66ns;
+  localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_ALARM_CLEAR = 8'h0C;
+  localparam logic [7:0] ADDR_ALARM_CAUSE = 8'h30;
 
   // blocks A and B carry the fault, C to F follow the alarm clear
   localparam int BLOCKS = 6;
@@ -62,6 +64,8 @@
   string point = "none";
   int    seed = 1;
   string cases = "tests/cases";
+  bit    read_cause = 1'b0;
+  bit    clear_cause = 1'b0;
 
   // clocks, at different phases
   always #(CORE_PERIOD / 2) core_clk = ~core_clk;
@@ -153,12 +157,13 @@
     din_valid = 1'b0;
   endtask
 
-  task automatic cfg_write(input logic [7:0] addr, input logic [31:0] data);
+  task automatic cfg_access(input bit write, input logic [7:0] addr, input logic [31:0] data,
+                            output logic [31:0] read_data);
     int n;
     @(posedge cfg_clk);
     #1ns;
     cfg_req = 1'b1;
-    cfg_we = 1'b1;
+    cfg_we = write;
     cfg_addr = addr;
     cfg_wdata = data;
     n = 0;
@@ -166,6 +171,7 @@
       @(negedge cfg_clk);
       n++;
     end
+    read_data = cfg_rdata;
     @(posedge cfg_clk);
     #1ns;
     cfg_req = 1'b0;
@@ -176,6 +182,15 @@
     if (n >= 100) begin
       $display("CFG_TIMEOUT %0d", cycle);
     end
+  endtask
+
+  task automatic cfg_write(input logic [7:0] addr, input logic [31:0] data);
+    logic [31:0] ignored;
+    cfg_access(1'b1, addr, data, ignored);
+  endtask
+
+  task automatic cfg_read(input logic [7:0] addr, output logic [31:0] data);
+    cfg_access(1'b0, addr, '0, data);
   endtask
 
   // cycle of the fault, from beat 0 of block A for the input point and from its last beat otherwise
@@ -245,6 +260,8 @@
     void'($value$plusargs("point=%s", point));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", cases));
+    read_cause = $test$plusargs("read_cause");
+    clear_cause = $test$plusargs("clear_cause");
     $readmemh({cases, "/kat_keys.hex"}, keys);
     $readmemh({cases, "/kat_blocks.hex"}, blocks);
     $readmemh({cases, "/kat_keyidx.hex"}, key_index);
@@ -310,6 +327,19 @@
     last = taken_last[BLOCKS - 1];
     while (cycle < last + LATENCY + 12) begin
       core_step();
+    end
+
+    // ID and ALARM_CAUSE as firmware reads them after an alarm. The campaign's own check clears
+    // ALARM_CAUSE first, and must then judge the run a failure.
+    if (read_cause) begin
+      logic [31:0] value;
+      if (clear_cause) begin
+        cfg_write(ADDR_ALARM_CAUSE, 32'h3f);
+      end
+      cfg_read(ADDR_ID, value);
+      $display("ID %0d %08h", cycle, value);
+      cfg_read(ADDR_ALARM_CAUSE, value);
+      $display("CAUSE %0d %08h", cycle, value);
     end
     $display("END %0d alarm=%0d", cycle, alarm);
     $finish;
