@@ -478,8 +478,9 @@ be set at one edge. A bit stays set until 1 is written to it at ALARM_CAUSE; a w
 written as 1 in the core cycle of the access, and an event in the same cycle as the clear leaves
 the bit set. ``core_rst_n`` clears ALARM_CAUSE, and ``cfg_rst_n`` alone does not. ALARM_CLEAR does
 not change ALARM_CAUSE, and a write to ALARM_CAUSE does not change ``alarm``, FAULT_COUNT or STATUS.
-An alarm raised after the last clear of ALARM_CAUSE therefore always leaves at least one bit set.
-Bits 31 to 6 read as 0. ALARM_CAUSE holds no share and no key material, and has one copy: an upset
+An alarm raised by one of the six causes after the last clear of ALARM_CAUSE therefore always leaves
+at least one bit set. An upset of the alarm flip-flop itself raises ``alarm`` with no cause, so
+``alarm`` high with ALARM_CAUSE at 0 points at that flip-flop. Bits 31 to 6 read as 0. ALARM_CAUSE holds no share and no key material, and has one copy: an upset
 in it changes only the report.
 
 Resets

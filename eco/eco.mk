@@ -190,7 +190,8 @@ eco-signoff-run: $(ECO_SYNTH_NETLIST) $(ECO_FINAL).def $(ECO_FINAL).gds $(ECO_ST
                  $(if $(filter signoff,$(MAKECMDGOALS)),| signoff-run)
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 12 --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_RUN_ARGS)
 
-eco-signoff: eco-signoff-run eco-eq eco-checks eco-scan-shares-selftest eco-views $(ECO_PICTURE)
+eco-signoff: eco-signoff-run eco-eq eco-checks eco-scan-shares-selftest eco-fault-campaign eco-fault-campaign-netlist \
+             eco-fault-campaign-netlist-selftest eco-views $(ECO_PICTURE)
 	@echo "eco-signoff: the sign-off of 1.1 and the project's checks on it finished; see $(ECO_SIGNOFF_OUT)/report.json"
 
 # the alarm cause bench, which flips copies inside the design and so is not one of the sign-off's runs
@@ -205,3 +206,5 @@ eco-sim-cause: $(ECO_STAMP)
 	  status=$$?; last=$$(grep -E "BENCH (PASS|FAIL)" $(ECO_CAUSE_DIR)/cause.log | tail -n 1); \
 	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then echo "simulator alarm cause bench: FAIL (exit $$status), see $(ECO_CAUSE_DIR)/cause.log"; exit 1; fi; \
 	  echo "simulator alarm cause bench: $$last"
+
+include eco/fault.mk
