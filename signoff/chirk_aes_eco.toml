@@ -28,13 +28,14 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# the patch's 60 cells and 470 spares with their tie cells (trial run), with room for 30 repair buffers
+# The patch's 65 cells (with a scan enable and a reset buffer for the new flip-flops), 15 hold
+# buffers of the repair and 470 spares with their tie cells made 550 in the trial run.
 [[goal]]
 figure = "cells_added"
 max = 560
 
-# The patch touches 159 nets. The router also reroutes neighbours of the changed nets and clock
-# trunks, which took the trial run to 317 nets.
+# The patch touches 165 nets. The router also reroutes neighbours of the changed nets and clock
+# trunks, which took the trial run to 346 nets.
 [[goal]]
 figure = "nets_rerouted"
 max = 400
