@@ -160,3 +160,73 @@ run that covers it. A row whose cover is marked *planned* has no test in the rep
      - The other domain's reset is synchronized at assertion and release and applied as a
        synchronous clear.
      - Bench run ``resets``, and the crossing check of the sign-off run.
+
+Release 1.1 (ECO)
+-----------------
+
+The plan of the 1.1 ECO, which adds ALARM_CAUSE as a functional change on 1.0's routed database,
+was reviewed in the same way before it was carried out. Its five findings and their covers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E-1
+     - Cause bit 0's D cone holds every share, as the alarm's does, so a cause flip-flop linked
+       behind a share flip-flop joins two shares at its scan multiplexer, and the table's catch-all
+       row gives it no cone.
+     - serious
+     - ``eco/checks.patch`` gives the cause register the alarm's row (class none, a cone of every
+       share), and the ECO links the new flip-flops behind ``u_check.alarm`` (class none).
+     - The scan share check on the ECO's final netlist: 0 of 14,804 links join two shares (run
+       18). Its self-test on that netlist also trades ``u_check.alarm_cause[0]`` with a flip-flop
+       of share a0 and passes only when the check reports the link that this makes
+       (``make eco-scan-shares-selftest``).
+   * - E-2
+     - ``block_alarm``, ``output_mismatch`` and the OR of the lane flags are merged into the
+       alarm's next-state logic, so a copy of the cause flip-flops' cones by name would build a
+       second 128-bit compare.
+     - serious
+     - ``scripts/eco_match.py`` copies each cone from the patched synthesis only down to the nets
+       whose values equal a net of the layout, and puts a single gate in front of each changed
+       read data register.
+     - Run 18 lists the 1.0 net that each cause joins and the cells in each cause bit's copied
+       cone (3 to 9, the most for the OR of the lane flags, which no 1.0 net carries). The patch
+       adds 65 cells in all. The equivalence check of the final netlist with the patched RTL proves
+       the joins.
+   * - E-3
+     - Repair resizes a 1.0 driver that gained a load, which moves its origin, and the router
+       reroutes neighbours and clock trunks, so [frozen] placement and the goals fail.
+     - serious
+     - Every 1.0 cell and net is held during the ECO's repair, which only buffers or sizes new
+       cells, and the bound on rerouted nets comes from a trial run.
+     - The sign-off of ``chirk_aes_eco`` with [frozen] (pins, pin order, outline, placement) and
+       goals: 0 cells moved, resized or removed, 550 added (bound 560), 346 nets rerouted (bound
+       400), runs 18 and 19.
+   * - E-4
+     - The fault campaigns compile the checkout's RTL, so on 1.1 they simulate 1.0, and on the
+       patched copy their target check rejects a checker register that is neither control nor
+       data.
+     - medium
+     - Both campaigns take the RTL, fault bench and target list as arguments, ``eco/checks.patch``
+       names the cause register as data, and from ID version 2 on each run reads ALARM_CAUSE
+       through the register port and fails an alarm that leaves it 0.
+     - ``make eco-fault-campaign`` and ``eco-fault-campaign-netlist`` (run 19). On the patched
+       RTL every one of the 7,455 runs keeps its 1.0 class except the seven flips of
+       ``u_check.alarm`` itself, which raise the alarm with no cause and leave ALARM_CAUSE 0. These
+       seven fail the campaign and stay as a listed miss, since no cause bit describes an upset of
+       the alarm flip-flop (:doc:`interface`). With a cause bit disconnected, 23 of 38 lane runs
+       were judged so, which shows that the judgement can fail.
+   * - E-5
+     - A detailed route of the ECO in CI costs minutes in proportion to the whole design, which
+       takes CI past its 30-minute aim.
+     - medium
+     - CI adds only the patched benches (``eco-sim-rtl``, ``eco-sim-cause``, the sign-off's bench
+       run) and the patched synthesis. The ECO's layout, sign-off and checks run in
+       ``make signoff``.
+     - CI time in run 19.
