@@ -910,10 +910,10 @@ def main():
         lines.append(f"  {register}")
     lines.append("")
     lines.append("cone of each endpoint: cells copied, and the layout's nets that it joins")
-    for register in added + changed:
-        name = new.registers[register]
-        start = new.instances[name][1][data_pin(new.cell(name), name)]
-        seen, stack, cells, leaves = set(), [start], 0, set()
+
+    def copied_cone(starts):
+        """Cells copied below the nets, and the layout's nets and new registers that they reach."""
+        seen, stack, cells, leaves = set(), list(starts), 0, set()
         while stack:
             net = stack.pop()
             if net in seen:
@@ -923,28 +923,21 @@ def main():
                 cells += 1
                 stack.extend(copied[net])
             elif net in joins:
-                chosen, inverted = joins[net]
-                leaves.add(("not " if inverted else "") + chosen)
+                chosen, inverted_join = joins[net]
+                leaves.add(("not " if inverted_join else "") + chosen)
             elif net in made and made[net][0] == "flop":
                 leaves.add("new " + register_name(made[net][1]))
+        return cells, leaves
+
+    for register in added + changed:
+        name = new.registers[register]
+        cells, leaves = copied_cone([new.instances[name][1][data_pin(new.cell(name), name)]])
         if register in fixes:
             kind, old_net, literals = fixes[register]
             text = " & ".join(("" if positive else "~") + net for net, positive in literals)
             lines.append(f"  {register}: the old next state ({old_net}) {'OR' if kind == 'or' else 'AND NOT'} ({text})")
-            seen, stack, cells, leaves = set(), [net for net, _ in literals], 1, set()
-            while stack:
-                net = stack.pop()
-                if net in seen:
-                    continue
-                seen.add(net)
-                if net in copied:
-                    cells += 1
-                    stack.extend(copied[net])
-                elif net in joins:
-                    chosen, inverted_join = joins[net]
-                    leaves.add(("not " if inverted_join else "") + chosen)
-                elif net in made and made[net][0] == "flop":
-                    leaves.add("new " + register_name(made[net][1]))
+            cells, leaves = copied_cone([net for net, _ in literals])
+            cells += 1
         lines.append(f"  {register}: {cells} cells, joins {', '.join(sorted(leaves))}")
     lines.append("")
     lines.append("joins to old nets (net of the new netlist -> net of the layout)")
