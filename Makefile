@@ -275,7 +275,7 @@ final-checks: $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_GDS) audit eq-final clock-re
 	$(PYTHON) scripts/check_floorplan.py $(FINAL_DEF)
 	$(PYTHON) scripts/utilization.py $(FINAL_DEF)
 
-eq-final: $(FINAL_NETLIST)
+eq-final: $(FINAL_NETLIST) $(EQ_LIBS)
 	$(call eq_scan_command,$(EQ_FINAL_DIR),$(FINAL_NETLIST))
 
 # The cone of every flip-flop, clock gate enable, SRAM input and output port of the final netlist,
