@@ -2,7 +2,9 @@ Runs
 ====
 
 Every run below was made from a clean clone of the commit named, with the make targets of the
-Makefile, but run 16, made in an unmodified checkout with an empty build folder. Timing is at slow_1p08V_125C with 5% derates and 200 ps of setup uncertainty, and hold is
+Makefile, but run 16, made in an unmodified checkout with an empty build folder, and run 18, made in
+the working checkout while release 1.1 was written. Runs 18 and 19 are of release 1.1
+(``chirk_aes_eco``) unless the row says otherwise. Timing is at slow_1p08V_125C with 5% derates and 200 ps of setup uncertainty, and hold is
 the worst at the fast corner. Placement timing uses ideal clocks, so hold is not judged before the
 clock tree. Figures of the whole sign-off are the sign-off command's, on extracted parasitics; the
 others are the flow's. Area is the standard-cell area of the stage, without the 1.074 mm2 of SRAM.
@@ -192,8 +194,30 @@ others are the flow's. Area is the standard-cell area of the stage, without the 
      - 0
      - 2.001
      - :doc:`r17_make_signoff`
+   * - 18
+     - working checkout at 3c2f007
+     - release 1.1: the alarm cause ECO on 1.0's database, and its whole sign-off (all but the
+       record of the new name)
+     - +0.233
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 2.007
+     - :doc:`r18_eco_alarm_cause`
+   * - 19
+     - 8b45409, c582bd1
+     - ``make signoff`` of 1.0 and 1.1 from a clean checkout; both SIGNOFF PASS
+     - +0.233
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 2.007
+     - :doc:`r19_signoff_release_1_1`
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option (run 13, before that
 runs 11 and 8). ``runs/route.png`` is the flow's picture of the routed design of run 13
 (``make route-picture``), reduced to 1200 pixels and 64 colours with ImageMagick's ``convert``, and
-``runs/place.png`` the placed design of the same run (``make place-picture``).
+``runs/place.png`` the placed design of the same run (``make place-picture``). ``runs/eco_cells.png``
+shows the spares and the patch's cells of run 18 (``make build/eco/layout/eco_cells.png``), as made.
