@@ -229,4 +229,5 @@ was reviewed in the same way before it was carried out. Its five findings and th
      - CI adds only the patched benches (``eco-sim-rtl``, ``eco-sim-cause``, the sign-off's bench
        run) and the patched synthesis. The ECO's layout, sign-off and checks run in
        ``make signoff``.
-     - CI time in run 19.
+     - CI time: 34.8 minutes for 25 targets on an idle machine (run 20), against 24 to 32 before
+       1.1.

@@ -2,9 +2,9 @@ Runs
 ====
 
 Every run below was made from a clean clone of the commit named, with the make targets of the
-Makefile, but run 16, made in an unmodified checkout with an empty build folder, and run 18, made in
-the working checkout while release 1.1 was written. Runs 18 and 19 are of release 1.1
-(``chirk_aes_eco``) unless the row says otherwise. Timing is at slow_1p08V_125C with 5% derates and 200 ps of setup uncertainty, and hold is
+Makefile, but run 16, made in an unmodified checkout with an empty build folder, and runs 18 and
+20, made in the working checkout. Runs 18 to 20 are of release 1.1 (``chirk_aes_eco``) unless the
+row says otherwise. Timing is at slow_1p08V_125C with 5% derates and 200 ps of setup uncertainty, and hold is
 the worst at the fast corner. Placement timing uses ideal clocks, so hold is not judged before the
 clock tree. Figures of the whole sign-off are the sign-off command's, on extracted parasitics; the
 others are the flow's. Area is the standard-cell area of the stage, without the 1.074 mm2 of SRAM.
@@ -215,6 +215,16 @@ others are the flow's. Area is the standard-cell area of the stage, without the 
      - 0
      - 2.007
      - :doc:`r19_signoff_release_1_1`
+   * - 20
+     - working checkout at 9ed5038
+     - release 1.1's whole sign-off with the lock and the record compared; SIGNOFF PASS
+     - +0.233
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 2.007
+     - :doc:`r20_signoff_1_1_lock_record`
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option (run 13, before that
 runs 11 and 8). ``runs/route.png`` is the flow's picture of the routed design of run 13

@@ -100,7 +100,8 @@ and 92. The testbench's run of the same check proved 92 equivalent, and in this 
 proof did not decide it within its budget.
 
 CI on a clean clone of commit 8b45409, run beside this sign-off on the same machine, passed all 25
-targets in 37.7 minutes (24 targets took 24 to 32 minutes on an idle machine before 1.1).
+targets in 37.7 minutes, and on commit 9ed5038 alone in 34.8 minutes (run 20), against 24 to 32
+minutes for the 24 targets before 1.1. The patched benches and synthesis add about five minutes.
 
 Not checked in this run: the lock (above), the kit's extra DRC rules and density (run 16), the
 inside of the SRAMs, glitch power.
