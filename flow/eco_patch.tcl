@@ -167,15 +167,20 @@ if {[llength $unplaced] > 0} {
 source [file join [file dirname [info script]] eco_spares.tcl]
 step_done initial_places
 
-set statuses {}
-foreach inst $frozen_cells {
-  lappend statuses [$inst getPlacementStatus]
-  $inst setPlacementStatus LOCKED
+# only new cells move: every 1.0 cell is locked for the legalization and keeps its own status
+proc place_new_cells {} {
+  set statuses {}
+  foreach inst $::frozen_cells {
+    lappend statuses [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $::frozen_cells status $statuses {
+    $inst setPlacementStatus $status
+  }
 }
-detailed_placement
-foreach inst $frozen_cells status $statuses {
-  $inst setPlacementStatus $status
-}
+
+place_new_cells
 global_connect
 check_placement -verbose
 
@@ -293,13 +298,7 @@ if {[worst_slack -max] < 0} {
 if {[worst_slack -min] < 0} {
   repair_timing -hold -hold_margin $routed_hold_margin -skip_pin_swap
 }
-foreach inst $frozen_cells {
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach inst $frozen_cells status $statuses {
-  $inst setPlacementStatus $status
-}
+place_new_cells
 file delete $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report
 set overflow [overflow_entries $congestion_report]

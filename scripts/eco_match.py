@@ -411,7 +411,8 @@ def main():
                         help="register beside which the new registers sit: their clock, reset and scan neighbour")
     parser.add_argument("--scan-twin", action="append", default=[], metavar="PLAIN=SCAN")
     parser.add_argument("--inverter", required=True)
-    parser.add_argument("--scan-buffer", required=True, help="buffer with pins A and X for the scan enable")
+    parser.add_argument("--scan-buffer", required=True,
+                        help="buffer with pins A and X for the new flip-flops' scan enable and reset")
     parser.add_argument("--or-gate", required=True, help="two-input OR with pins A, B and X")
     parser.add_argument("--and-gates", nargs=3, required=True, help="AND gates of two, three and four inputs")
     parser.add_argument("--term-cost", type=int, default=2, help="cells that a literal of a term may take")
@@ -549,20 +550,19 @@ def main():
             return found[1]
         return f"eco_q_{register_name(found[1])}"
 
-    # new registers, as scan flip-flops beside the reference register, with a scan enable buffer
-    # of their own so that the reference's scan enable net keeps its fanout
+    # new registers, as scan flip-flops beside the reference register, with a scan enable and a
+    # reset buffer of their own so that the reference's nets keep their fanout
+    def buffered(name, pin):
+        new_cells.append((name, arguments.scan_buffer))
+        output = new_net(f"eco_net_{name.removeprefix('eco_')}")
+        pins.append((name, "A", odb_name(reference_pins[pin], old)))
+        pins.append((name, "X", output))
+        return output
+
     reference_enable = library.cells[old.instances[reference][0]].scan_enable
-    enable = odb_name(reference_pins[reference_enable], old)
-    reset = odb_name(reference_pins["RESET_B"], old)
     if added:
-        new_cells.append(("eco_scan_enable", arguments.scan_buffer))
-        enable = new_net("eco_net_scan_enable")
-        pins.append(("eco_scan_enable", "A", odb_name(reference_pins[reference_enable], old)))
-        pins.append(("eco_scan_enable", "X", enable))
-        new_cells.append(("eco_reset", arguments.scan_buffer))
-        reset = new_net("eco_net_reset")
-        pins.append(("eco_reset", "A", odb_name(reference_pins["RESET_B"], old)))
-        pins.append(("eco_reset", "X", reset))
+        enable = buffered("eco_scan_enable", reference_enable)
+        reset = buffered("eco_reset", "RESET_B")
     for register in added:
         name = new.registers[register]
         master, connections = new.instances[name]
