@@ -5,8 +5,9 @@ Chirk-AES encrypts masked 128-bit blocks with masked AES-128 round keys that an 
 has expanded. Data, keys and results never appear unmasked at the ports. This chapter gives what is
 seen at the ports and registers, and it is the reference for the testbench.
 
-The chapter describes release 1.0. Release 1.1 adds one register, ALARM_CAUSE, and reads version 2
-in ID; the section `Release 1.1`_ gives both, and every other statement holds for both releases.
+The chapter describes release 1.0. Release 1.1 adds one register, ALARM_CAUSE, reads version 2 in
+ID and holds the alarm in three flip-flops; the section `Release 1.1`_ gives these changes, and
+every other statement holds for both releases.
 
 Encoding
 --------
@@ -210,7 +211,7 @@ of its clock.
      - scan chain outputs
 
 ``key_ready``, ``dout_data``, ``alarm``, ``cfg_ack`` and ``cfg_rdata`` are driven directly by
-flip-flops. ``din_ready`` is the AND of two flip-flops, one for each copy of the input framing.
+flip-flops, except that release 1.1 drives ``alarm`` from the majority of three flip-flops. ``din_ready`` is the AND of two flip-flops, one for each copy of the input framing.
 ``dout_valid``, ``dout_beat`` and ``dout_fault`` come from the flip-flops of the two output
 sequencers through a few gates that combine them. None of these outputs has a path from any input. ``test_mode`` and ``scan_en`` must be 0 in functional operation.
 
@@ -431,9 +432,9 @@ not listed read as 0 and ignore writes. A read returns the value in the core cyc
 Release 1.1
 ~~~~~~~~~~~
 
-Release 1.1 adds the register ALARM_CAUSE and changes the version field of ID. Nothing else
-changes: ``alarm``, ``dout_fault``, FAULT_COUNT, STATUS, the schedule, the latency, the ports and
-every other register behave as in release 1.0. In release 1.0 address 0x30 reads as 0 and ignores
+Release 1.1 adds the register ALARM_CAUSE, changes the version field of ID and holds the alarm in
+three flip-flops. Nothing else changes: without an upset, ``alarm``, ``dout_fault``, FAULT_COUNT,
+STATUS, the schedule, the latency, the ports and every other register behave as in release 1.0. In release 1.0 address 0x30 reads as 0 and ignores
 writes, as any unlisted address does.
 
 .. list-table:: Registers added or changed in release 1.1
@@ -479,8 +480,12 @@ written as 1 in the core cycle of the access, and an event in the same cycle as 
 the bit set. ``core_rst_n`` clears ALARM_CAUSE, and ``cfg_rst_n`` alone does not. ALARM_CLEAR does
 not change ALARM_CAUSE, and a write to ALARM_CAUSE does not change ``alarm``, FAULT_COUNT or STATUS.
 An alarm raised by one of the six causes after the last clear of ALARM_CAUSE therefore always leaves
-at least one bit set. An upset of the alarm flip-flop itself raises ``alarm`` with no cause, so
-``alarm`` high with ALARM_CAUSE at 0 points at that flip-flop. Bits 31 to 6 read as 0. ALARM_CAUSE holds no share and no key material, and has one copy: an upset
+at least one bit set. Bits 31 to 6 read as 0.
+
+The alarm is held in three flip-flops, and ``alarm`` and the STATUS bit carry their majority. Each
+copy takes the majority back at every ``core_clk`` edge (a new fault sets all three, and ALARM_CLEAR
+clears all three), so an upset of one copy neither raises nor clears ``alarm`` and is gone after the
+next edge. An alarm therefore always has a cause, unless two copies are upset in the same cycle. ALARM_CAUSE holds no share and no key material, and has one copy: an upset
 in it changes only the report.
 
 Resets

@@ -377,7 +377,10 @@ alone) and the mismatch flags of the output sequencers, the sequencer, the lanes
 store and the input port. Each is set by its cause at the edge that sets ``alarm``, and cleared by a
 write of 1 to its bit of ALARM_CAUSE in the cycle of the access, an event in that cycle winning, or
 by the core reset. The register port's core half reads the six bits at address 0x30. The bits hold
-no share, so they are neither masked nor kept twice. Release 1.0 has none of this.
+no share, so they are neither masked nor kept twice. The alarm flip-flop itself is held in three
+copies, each written with the new faults or the copies' majority, and the majority drives the port
+and the STATUS bit, so that an upset of one copy can neither raise an alarm without a cause nor hide
+one. Release 1.0 has none of this.
 
 Clocking
 --------

@@ -19,8 +19,9 @@ diff -ru a/rtl/chirk_aes.sv b/rtl/chirk_aes.sv
      .block_valid_b      (block_valid_b),
      .block_fault_a      (block_fault_a),
      .block_fault_b      (block_fault_b),
-     .alarm              (alarm),
+-    .alarm              (alarm),
 -    .fault_event        (fault_event)
++    .alarm_voted        (alarm),
 +    .fault_event        (fault_event),
 +    .alarm_cause        (alarm_cause)
    );
@@ -53,25 +54,52 @@ diff -ru a/rtl/chirk_check.sv b/rtl/chirk_check.sv
  
    // to the output sequencers, in the cycle after the capture
    output logic block_valid_a,
-@@ -27,7 +28,8 @@
+@@ -26,8 +27,9 @@
+   output logic block_fault_a,
    output logic block_fault_b,
  
-   output logic alarm,
+-  output logic alarm,
 -  output logic fault_event
++  output logic alarm_voted,
 +  output logic fault_event,
 +  output logic [5:0] alarm_cause
  );
  
    logic valid_q_a;
-@@ -41,6 +43,7 @@
+@@ -41,6 +43,10 @@
    logic block_alarm;
    logic control_mismatch;
    logic new_fault;
 +  logic [5:0] cause_event;
++  logic alarm;
++  logic alarm_b;
++  logic alarm_c;
  
    // each flag is held once for each copy of the output sequencer
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -86,4 +89,17 @@
+@@ -74,16 +80,38 @@
+                           | output_mismatch;
+   assign new_fault = block_alarm | control_mismatch;
+ 
++  // The alarm is held in three copies and the port carries their majority, so that an upset of one
++  // copy neither raises the alarm nor clears it, and the next edge writes the majority back. The
++  // first copy keeps the name of release 1.0's alarm flip-flop.
++  assign alarm_voted = (alarm & alarm_b) | (alarm & alarm_c) | (alarm_b & alarm_c);
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       alarm <= 1'b0;
++      alarm_b <= 1'b0;
++      alarm_c <= 1'b0;
+       control_q <= 1'b0;
+       fault_event <= 1'b0;
+     end else begin
+-      alarm <= new_fault | (alarm & ~alarm_clear);
++      alarm <= new_fault | (alarm_voted & ~alarm_clear);
++      alarm_b <= new_fault | (alarm_voted & ~alarm_clear);
++      alarm_c <= new_fault | (alarm_voted & ~alarm_clear);
+       control_q <= control_mismatch;
+       fault_event <= block_alarm | (control_mismatch & ~control_q);
      end
    end
  
