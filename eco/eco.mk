@@ -81,6 +81,7 @@ ECO_MATCH_INPUTS = $(LAYOUT_DIR)/6_final.v $(ECO_SYNTH_NETLIST) $(CELL_LIB_SLOW)
                    $(LAYOUT_DIR)/reports/scan_chains.rpt scripts/eco_match.py scripts/netlist_cones.py scripts/verilog_netlist.py
 ECO_MATCH_COMMAND = $(PYTHON) scripts/eco_match.py --old $(LAYOUT_DIR)/6_final.v --new $(ECO_SYNTH_NETLIST) \
   --liberty $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) --reference u_check.alarm $(addprefix --scan-twin ,$(ECO_SCAN_TWINS)) \
+  --vote u_check.alarm=u_check.alarm_b,u_check.alarm_c --voter-gates sg13g2_nand2_2 sg13g2_o21ai_1 \
   --inverter sg13g2_inv_2 --scan-buffer sg13g2_buf_2 --or-gate sg13g2_or2_2 --and-gates sg13g2_and2_2 sg13g2_and3_2 sg13g2_and4_2 \
   --chains $(LAYOUT_DIR)/reports/scan_chains.rpt --chain-max 600 --tcl $(ECO_LAYOUT)/patch_plan.tcl \
   --report $(ECO_LAYOUT)/reports/patch_match.txt --chains-out $(ECO_LAYOUT)/reports/scan_chains.rpt

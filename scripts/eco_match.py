@@ -7,6 +7,10 @@ the old one's, and every new register, is an endpoint of the patch. Its cone is 
 new netlist gate by gate, down to the nets whose values equal a net of the old netlist (or its
 complement, through an inverter), so that the patch joins the logic that the layout already has.
 The final netlist's equivalence with the RTL proves the joins.
+
+A register that the new netlist holds in three copies is voted: the old netlist is simulated with
+the majority of the three in place of the register's output, the old flip-flop drives a net of
+its own, and a majority gate of it and its two new copies drives the old net and its loads.
 """
 
 import argparse
@@ -120,6 +124,7 @@ class Design:
         self.netlist = Netlist(path)
         self.library = library
         self.alias = {}
+        self.votes = {}
         for target, source in self.netlist.assigns:
             self.alias[target] = source
         self.driver = {}
@@ -172,6 +177,14 @@ class Design:
     def cell(self, name):
         return self.library.cells[self.instances[name][0]]
 
+    def register_output(self, register, value):
+        """A register's output, or the majority of its copies where the register is voted."""
+        copies = self.votes.get(register)
+        if not copies:
+            return value(register)
+        first, second, third = (value(name) for name in (register, *copies))
+        return (first & second) | (first & third) | (second & third)
+
     def simulate(self, values):
         """Value of every net from the values of registers, ports, latches, gates and macros."""
         mask = (1 << (WIDTH * len(ROUNDS))) - 1
@@ -187,12 +200,12 @@ class Design:
             outputs = {pin: net for pin, net in pins.items()
                        if cell.directions.get(pin) == "output" and not isinstance(net, tuple)}
             if cell.kind == "flop":
-                register = register_name(name)
+                word = self.register_output(register_name(name), lambda register: values(("reg", register)))
                 for pin, net in outputs.items():
                     if pin == "Q":
-                        signal[net] = values(("reg", register))
+                        signal[net] = word
                     elif pin == "Q_N":
-                        signal[net] = ~values(("reg", register)) & mask
+                        signal[net] = ~word & mask
                     else:
                         raise MatchError(f"flip-flop {name}: output {pin} is neither Q nor Q_N")
             elif cell.kind == "comb":
@@ -366,7 +379,8 @@ def exact(design, net, diagram, memo, order):
         master, pins = design.instances[name]
         cell = design.library.cells[master]
         if cell.kind == "flop":
-            result = Function(diagram, diagram.variable(order(("reg", register_name(name)))))
+            result = design.register_output(
+                register_name(name), lambda register: Function(diagram, diagram.variable(order(("reg", register)))))
             if pin == "Q_N":
                 result = ~result
         elif cell.kind == "comb":
@@ -379,6 +393,16 @@ def exact(design, net, diagram, memo, order):
             result = Function(diagram, diagram.variable(order((cell.kind, name, pin))))
     memo[net] = result
     return result
+
+
+def check_majority(library, nand, oai):
+    """The voter's two gates must make the majority of three for every input."""
+    for a, b, c in ((a, b, c) for a in (0, 1) for b in (0, 1) for c in (0, 1)):
+        both = library.functions[nand]["Y"]({"A": a, "B": b}) & 1
+        either = library.functions[oai]["Y"]({"A1": a, "A2": b, "B1": c}) & 1
+        vote = library.functions[nand]["Y"]({"A": both, "B": either}) & 1
+        if vote != (a & b | a & c | b & c):
+            raise MatchError(f"{nand} and {oai} do not make a majority gate at {a}{b}{c}")
 
 
 def data_pin(cell, name):
@@ -415,6 +439,10 @@ def main():
                         help="buffer with pins A and X for the new flip-flops' scan enable and reset")
     parser.add_argument("--or-gate", required=True, help="two-input OR with pins A, B and X")
     parser.add_argument("--and-gates", nargs=3, required=True, help="AND gates of two, three and four inputs")
+    parser.add_argument("--vote", action="append", default=[], metavar="REGISTER=COPY,COPY",
+                        help="an old register that the new netlist holds in three copies")
+    parser.add_argument("--voter-gates", nargs=2, default=None, metavar=("NAND2", "O21AI"),
+                        help="two-input NAND (A, B, Y) and OR-AND-invert (A1, A2, B1, Y) of the majority gate")
     parser.add_argument("--term-cost", type=int, default=2, help="cells that a literal of a term may take")
     parser.add_argument("--term-size", type=int, default=8, help="literals of a term")
     parser.add_argument("--chains", required=True, help="scan chain report of the old layout")
@@ -429,6 +457,15 @@ def main():
     library = Library(arguments.liberty)
     old = Design(arguments.old, library)
     new = Design(arguments.new, library)
+    for item in arguments.vote:
+        register, copies = item.split("=")
+        copies = copies.split(",")
+        if len(copies) != 2 or register not in old.registers \
+                or any(name in old.registers or name not in new.registers for name in copies):
+            raise MatchError(f"vote {item}: needs an old register and two copies that only the new netlist holds")
+        if arguments.voter_gates is None:
+            raise MatchError("a vote needs --voter-gates")
+        old.votes[register] = copies
     values = stimulus(arguments.seed)
     old_signal = old.simulate(values)
     new_signal = new.simulate(values)
@@ -584,6 +621,30 @@ def main():
                     raise MatchError(f"{name} has another reset than {arguments.reference}")
                 pins.append((name, pin, reset))
         pins.append((name, library.cells[scan_master].scan_enable, enable))
+
+    # voted registers: the old flip-flop drives a net of its own, and the majority of it and its
+    # copies drives the old net, so that every old load takes the vote
+    voters = []
+    for register, copies in old.votes.items():
+        if register != arguments.reference:
+            raise MatchError(f"voted register {register} is not {arguments.reference}, whose scan follower moves")
+        flop = old.registers[register]
+        connections = old.instances[flop][1]
+        if "Q" not in connections or isinstance(connections.get("Q_N"), str):
+            raise MatchError(f"voted flip-flop {flop} must drive Q alone")
+        nand, oai = arguments.voter_gates
+        check_majority(library, nand, oai)
+        raw = new_net(f"eco_raw_{register}")
+        inputs = [raw] + [f"eco_q_{copy}" for copy in copies]
+        both, either, vote = (f"eco_vote_{len(new_cells) + offset}" for offset in range(3))
+        both_net = new_net(f"eco_net_{len(new_nets)}")
+        either_net = new_net(f"eco_net_{len(new_nets)}")
+        new_cells.extend([(both, nand), (either, oai), (vote, nand)])
+        pins.extend([(both, "A", inputs[0]), (both, "B", inputs[1]), (both, "Y", both_net),
+                     (either, "A1", inputs[0]), (either, "A2", inputs[1]), (either, "B1", inputs[2]),
+                     (either, "Y", either_net),
+                     (vote, "A", both_net), (vote, "B", either_net), (vote, "Y", odb_name(connections["Q"], old))])
+        voters.append((register, copies, flop, connections["Q"], raw))
 
     # cells that a copy of a net of the new netlist takes
     costs = {}
@@ -804,6 +865,9 @@ def main():
         raise MatchError(f"{arguments.reference} has {len(followers)} scan followers, not one")
     previous = odb_name(reference_q, old)
     rewire = []
+    for register, _, flop, _, raw in voters:
+        rewire.append((flop, "Q", raw))
+        previous = raw
     for register in added:
         name = new.registers[register]
         pins.append((name, library.cells[twins[new.instances[name][0]]].scan_data, previous))
@@ -855,15 +919,22 @@ def main():
     # old cells left without a load
     loads = {net: len(items) for net, items in old.loads.items()}
     joined = Counter()
+    cell_masters = dict(new_cells)
+
+    def drives(name, pin):
+        master = cell_masters.get(name) or old.instances[name][0]
+        return library.cells[master].directions.get(pin) == "output"
+
     for name, pin, net in pins + rewire:
-        joined[net] += 1
+        if not drives(name, pin):
+            joined[net] += 1
     reverse = {odb_name(net, old): net for net in old_signal}
     for net, count in joined.items():
         if net in reverse:
             loads[reverse[net]] = loads.get(reverse[net], 0) + count
     for name, pin, _ in rewire:
-        net = old.instances[name][1][pin]
-        loads[net] -= 1
+        if not drives(name, pin):
+            loads[old.instances[name][1][pin]] -= 1
     removed = []
     queue = [net for net, count in loads.items() if count == 0]
     while queue:
@@ -905,6 +976,9 @@ def main():
     lines.append(f"registers added: {len(added)}")
     for register in added:
         lines.append(f"  {register}")
+    lines.append(f"registers voted: {len(voters)}")
+    for register, copies, flop, output, raw in voters:
+        lines.append(f"  {register}: {flop} drives {raw}, the majority of it, {' and '.join(copies)} drives {output}")
     lines.append(f"registers with a changed next state: {len(changed)}")
     for register in changed:
         lines.append(f"  {register}")
