@@ -1,7 +1,16 @@
 diff -ru a/scripts/fault_targets.py b/scripts/fault_targets.py
 --- a/scripts/fault_targets.py
 +++ b/scripts/fault_targets.py
-@@ -172,7 +172,8 @@
+@@ -93,6 +93,8 @@
+         ("faulted_q_a", 1, ""),
+         ("faulted_q_b", 1, ""),
+         ("alarm", 1, ""),
++        ("alarm_b", 1, ""),
++        ("alarm_c", 1, ""),
+         ("control_q", 1, ""),
+         ("fault_event", 1, ""),
+     ],
+@@ -172,7 +174,8 @@
      ],
  }
  
@@ -11,7 +20,7 @@ diff -ru a/scripts/fault_targets.py b/scripts/fault_targets.py
  DATA = {
      "chirk_lane": ["r1_p00_a", "r1_p01_a", "r1_p10_a", "r1_p11_a", "r2_z0_a", "r2_t_a", "r2_p11_a",
                     "r3_z0_a", "r3_z1_a", "r1_p00_b", "r1_p01_b", "r1_p10_b", "r1_p11_b", "r2_z0_b",
-@@ -180,6 +181,7 @@
+@@ -180,6 +183,7 @@
                     "xr_b", "x3_b", "xh_b"],
      "chirk_keystream": ["state_q", "keystream"],
      "chirk_state": ["state_q", "key_q"],
@@ -28,9 +37,9 @@ diff -ru a/scripts/share_classes.py b/scripts/share_classes.py
  
 -    # the alarm compares the check sides, so its cone holds every share, and it holds none itself
 -    (r"u_check\.(alarm|fault_event)", None, "none/compare", SHARES),
-+    # the alarm and its causes compare the check sides, so their cone holds every share, and they
-+    # hold none themselves
-+    (r"u_check\.(alarm|alarm_cause|fault_event)", None, "none/compare", SHARES),
++    # the alarm's copies and causes compare the check sides, so their cones hold every share, and
++    # they hold none themselves
++    (r"u_check\.(alarm(_[bc])?|alarm_cause|fault_event)", None, "none/compare", SHARES),
  
      # control, register port, entropy and reset units hold no share
      (r"u_(seq|regs|entropy|check|rst_sync)\..+", None, NONE),

@@ -21,7 +21,8 @@ eco-src: $(ECO_STAMP)
 $(ECO_DIR)/src.sha256: FORCE
 	$(call stamp,$(ECO_COPIED_FILES) $(ECO_PATCHES) eco/eco.mk,$(ECO_COPIED) $(ECO_PATCHES))
 
-# The patched design file names the patched copy's RTL and bench; the rest of it is 1.0's.
+# The patched design file names the patched copy's RTL and bench; the rest of it is 1.0's. The
+# fault campaign's target list is generated again from the patched RTL and target script.
 $(ECO_STAMP): $(ECO_DIR)/src.sha256
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
@@ -33,6 +34,7 @@ $(ECO_STAMP): $(ECO_DIR)/src.sha256
 	$(PYTHON) -c "import json, sys; d = json.load(open(sys.argv[1])); prefix = sys.argv[2] + '/'; \
 	  d['files'] = [prefix + f for f in d['files']]; d['bench']['files'] = [prefix + f for f in d['bench']['files']]; \
 	  json.dump(d, open(sys.argv[1], 'w'), indent=2)" $(ECO_DESIGN) $(ECO_SRC)
+	cd $(ECO_SRC) && $(PYTHON) scripts/fault_targets.py --out tests/fault/targets.sv
 	printf '%s\n' $(ECO_PATCHES) > $@
 
 # synthesis of the patched RTL, with the same script, constraints and restricted lists as 1.0
