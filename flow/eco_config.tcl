@@ -8,6 +8,11 @@ set eco_clock_fanout 8
 # the spine. Their inputs are tied low by a tie cell of their own cluster.
 set spare_masters {sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_xor2_1 sg13g2_xnor2_1
   sg13g2_a22oi_1 sg13g2_o21ai_1 sg13g2_mux2_2}
+
+# No spare flip-flops: a tied scan flip-flop is in no chain, has no RTL register and takes its
+# scan data from a tie, which the scan shift, cone and scan share checks reject (run 21).
+# ECO_SPARE_FLOPS names masters of which every cluster gets one, for such trials.
+set spare_flops [setting ECO_SPARE_FLOPS {}]
 set spare_tie sg13g2_tielo
 set spare_tie_pin L_LO
 set spare_grid {7 5}

@@ -46,11 +46,11 @@ foreach key [lsort [dict keys $tiles]] {
     [$tie findITerm $spare_tie_pin] connect $tied
     lappend spares $tie
     set members [list $tie]
-    foreach master_name $spare_masters {
+    foreach master_name [concat $spare_masters $spare_flops] {
       set master [$db findMaster $master_name]
       set inst [odb::dbInst_create $block $master ${prefix}_[string map {sg13g2_ {}} $master_name]]
       foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
           $iterm connect $tied
         }
       }
