@@ -195,15 +195,18 @@ BENCH_RUNS = $(call bench_runs,design.json)
 CORE_PERIOD_NS = 6.45
 
 # $(1) the folder, $(2) the RTL, $(3) the bench, $(4) its design file
+# $(1) the run's log, $(2) its name: a run passes on exit 0 with BENCH PASS as its last verdict
+sim_verdict = status=$$?; last=$$(grep -E "BENCH (PASS|FAIL)" $(1) | tail -n 1); \
+  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then echo "simulator $(2): FAIL (exit $$status), see $(1)"; exit 1; fi; \
+  echo "simulator $(2): $$last"
+
 define sim_bench
 	mkdir -p $(1)
 	printf '%s\n' $(2) $(SIM_MODELS) $(3) > $(1)/files.f
 	@for run in $(call bench_runs,$(4)); do \
 	  args=$$(echo $$run | tr ',' ' '); log=$(1)/$$(echo $$run | tr '+=,' '__-').log; \
 	  $(SIM_RUN) -f $(1)/files.f +define+FUNCTIONAL --top chirk_aes_tb --seed 1 $$args +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; \
-	  status=$$?; last=$$(grep -E "BENCH (PASS|FAIL)" $$log | tail -n 1); \
-	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then echo "simulator $$args: FAIL (exit $$status), see $$log"; exit 1; fi; \
-	  echo "simulator $$args: $$last"; \
+	  $(call sim_verdict,$$log,$$args); \
 	done
 endef
 

@@ -206,8 +206,6 @@ eco-sim-cause: $(ECO_STAMP)
 	mkdir -p $(ECO_CAUSE_DIR)
 	printf '%s\n' $(ECO_RTL) $(SIM_MODELS) $(ECO_SRC)/tb/chirk_cause_tb.sv > $(ECO_CAUSE_DIR)/files.f
 	@$(SIM_RUN) -f $(ECO_CAUSE_DIR)/files.f +define+FUNCTIONAL --top chirk_cause_tb --seed 1 > $(ECO_CAUSE_DIR)/cause.log 2>&1; \
-	  status=$$?; last=$$(grep -E "BENCH (PASS|FAIL)" $(ECO_CAUSE_DIR)/cause.log | tail -n 1); \
-	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then echo "simulator alarm cause bench: FAIL (exit $$status), see $(ECO_CAUSE_DIR)/cause.log"; exit 1; fi; \
-	  echo "simulator alarm cause bench: $$last"
+	  $(call sim_verdict,$(ECO_CAUSE_DIR)/cause.log,alarm cause bench)
 
 include eco/fault.mk
