@@ -181,63 +181,62 @@ proc place_new_cells {} {
 }
 
 place_new_cells
-global_connect
-check_placement -verbose
 
-# The reference register's clock leaf is full, so each new flip-flop takes the nearest leaf of
-# the same tree that has room.
+# The reference register's clock leaf is full, so the new flip-flops get leaves of their own:
+# copies of its leaf buffer on the same parent net, each at the middle of the flip-flops that it
+# drives, so that their clock arrives as the reference's does. The alarm's copies drive a port,
+# and the nearest leaf with room arrived 0.66 ns early, outside the port registers' skew bound
+# (run 21).
 set reference [$block findInst $eco_reference]
 set reference_clock [[$reference findITerm $eco_clock_pin] getNet]
-regsub {_leaf_[0-9]+_} [$reference_clock getName] {_leaf_*_} leaf_pattern
+foreach iterm [$reference_clock getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set leaf_buffer [$iterm getInst]
+  }
+}
+foreach iterm [$leaf_buffer getITerms] {
+  if {[$iterm isInputSignal]} {
+    set parent_clock [$iterm getNet]
+    set leaf_input [[$iterm getMTerm] getName]
+  } elseif {[$iterm isOutputSignal]} {
+    set leaf_output [[$iterm getMTerm] getName]
+  }
+}
+touch $parent_clock
 set leaves {}
-foreach net [$block getNets] {
-  if {[string match $leaf_pattern [$net getName]]} {
-    lappend leaves $net
-  }
-}
-proc sinks {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr count
+for {set first 0} {$first < [llength $eco_flops]} {incr first $eco_clock_fanout} {
+  set name eco_clock_leaf_[llength $leaves]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+  set leaf [odb::dbNet_create $block ${name}_net]
+  $leaf setSigType CLOCK
+  [$buffer findITerm $leaf_input] connect $parent_clock
+  [$buffer findITerm $leaf_output] connect $leaf
+  touch $leaf
+  set x 0
+  set y 0
+  set group [lrange $eco_flops $first [expr {$first + $eco_clock_fanout - 1}]]
+  foreach flop_name $group {
+    set flop [$block findInst $flop_name]
+    if {$flop eq "NULL"} {
+      error "no new flip-flop $flop_name"
     }
+    set iterm [$flop findITerm $eco_clock_pin]
+    touch [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $leaf
+    lassign [$flop getLocation] flop_x flop_y
+    incr x $flop_x
+    incr y $flop_y
   }
-  return $count
+  $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+  $buffer setPlacementStatus PLACED
+  lappend added $buffer
+  lappend leaves $buffer
+  puts "clock: $name on [$parent_clock getName] drives [llength $group] new flip-flops"
 }
-proc driver_place {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
-    }
-  }
-  error "clock net [$net getName] has no driver"
-}
-foreach name $eco_flops {
-  set flop [$block findInst $name]
-  if {$flop eq "NULL"} {
-    error "no new flip-flop $name"
-  }
-  lassign [$flop getLocation] x y
-  set best {}
-  foreach net $leaves {
-    if {[sinks $net] >= $eco_clock_fanout} {
-      continue
-    }
-    lassign [driver_place $net] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $net]
-    }
-  }
-  if {$best eq ""} {
-    error "no leaf of [$reference_clock getName]'s tree has room for $name"
-  }
-  set iterm [$flop findITerm $eco_clock_pin]
-  touch [$iterm getNet]
-  $iterm disconnect
-  $iterm connect [lindex $best 1]
-  puts "clock: $name on [[lindex $best 1] getName], [expr {[lindex $best 0] / $dbu}] um from its driver"
-}
+place_new_cells
+global_connect
+check_placement -verbose
 
 foreach inst [concat $added $spares] {
   foreach iterm [$inst getITerms] {
