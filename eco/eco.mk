@@ -159,24 +159,28 @@ ECO_CLOCK_COMMAND = $(subst $(LAYOUT_DIR)/,$(ECO_LAYOUT)/,$(LAYOUT_CLOCK_COMMAND
 
 .PHONY: eco-checks eco-scan-shares-selftest
 
+# The scan share self-test also trades a cause flip-flop with one of share a0, and must fail on
+# both links that this makes to join two shares (E-1). It runs in the same make as the checks,
+# since two makes that share the checks' folder race on its copy of the restricted libraries.
+ECO_SCAN_SHARES_SELFTEST = check-scan-shares-selftest SCAN_SHARES_SELFTEST_ARGS="--behind-share 'u_check\.alarm_cause\[0\].*'"
+
 eco-checks: $(ECO_FINAL).gds $(ECO_STAMP)
-	$(MAKE) $(ECO_CHECK_VARIABLES) audit eq-final netlist-four-state scan-shift netlist-cones check-scan-shares
+	$(MAKE) $(ECO_CHECK_VARIABLES) audit eq-final netlist-four-state scan-shift netlist-cones check-scan-shares \
+	  $(ECO_SCAN_SHARES_SELFTEST)
 	$(PYTHON) scripts/check_copies.py $(ECO_FINAL).v
 	$(PYTHON) scripts/check_floorplan.py $(ECO_FINAL).def
 	$(PYTHON) scripts/utilization.py $(ECO_FINAL).def
 	$(ECO_CLOCK_COMMAND) --out $(ECO_LAYOUT)/reports/clock_report.txt
 
-# the self-test also trades a cause flip-flop with one of share a0, and must fail on both links
-# that this makes to join two shares (E-1)
 eco-scan-shares-selftest: $(ECO_FINAL).gds $(ECO_STAMP)
-	$(MAKE) $(ECO_CHECK_VARIABLES) check-scan-shares-selftest SCAN_SHARES_SELFTEST_ARGS="--behind-share 'u_check\.alarm_cause\[0\].*'"
+	$(MAKE) $(ECO_CHECK_VARIABLES) $(ECO_SCAN_SHARES_SELFTEST)
 
 # the picture of the spares and the patch's cells
 ECO_PICTURE = $(ECO_LAYOUT)/eco_cells.png
 
 $(ECO_PICTURE): $(ECO_FINAL).def flow/eco_picture.py
 	$(LAYOUT_GDS_PYTHON) flow/eco_picture.py --def $(ECO_FINAL).def $(addprefix --lef ,$(filter %.lef,$(LAYOUT_MACRO_VIEWS))) \
-	  --new 'eco_' --new 'u_check\.alarm_cause' --out $@
+	  --new 'eco_' --new 'u_check\.alarm_(b|c|cause)' --out $@
 
 # hand-off views of 1.1, made from the ECO's final database by 1.0's recipe
 ECO_VIEWS_VARIABLES = VIEWS_LAYOUT_DIR=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_DIR)/views VIEWS_WORK=$(ECO_DIR)/views_work
@@ -193,7 +197,7 @@ eco-signoff-run: $(ECO_SYNTH_NETLIST) $(ECO_FINAL).def $(ECO_FINAL).gds $(ECO_ST
                  $(if $(filter signoff,$(MAKECMDGOALS)),| signoff-run)
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 12 --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_RUN_ARGS)
 
-eco-signoff: eco-signoff-run eco-eq eco-checks eco-scan-shares-selftest eco-fault-campaign eco-fault-campaign-netlist \
+eco-signoff: eco-signoff-run eco-eq eco-checks eco-fault-campaign eco-fault-campaign-netlist \
              eco-fault-campaign-netlist-selftest eco-views $(ECO_PICTURE)
 	@echo "eco-signoff: the sign-off of 1.1 and the project's checks on it finished; see $(ECO_SIGNOFF_OUT)/report.json"
 
