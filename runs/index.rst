@@ -225,9 +225,33 @@ others are the flow's. Area is the standard-cell area of the stage, without the 
      - 0
      - 2.007
      - :doc:`r20_signoff_1_1_lock_record`
+   * - 21
+     - working tree from 2ec0369 to ac131e7; clean clone of 04f0826
+     - the alarm in three copies (RTL fault campaign of 1.1 passes), spare flip-flop trial
+       (rejected by three checks), clean-clone sign-off: 1.0 SIGNOFF PASS, 1.1 FAIL on the port
+       register skew of the new clock leaf, then a leaf buffer of their own
+     - +0.233
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 2.007
+     - :doc:`r21_alarm_copies`
+   * - 22
+     - clean clone of ac131e7
+     - ``make signoff`` of 1.0 and 1.1 with the lock; both SIGNOFF PASS, every project check on
+       both passes
+     - +0.233
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 2.007
+     - :doc:`r22_signoff_release_1_1`
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option (run 13, before that
 runs 11 and 8). ``runs/route.png`` is the flow's picture of the routed design of run 13
 (``make route-picture``), reduced to 1200 pixels and 64 colours with ImageMagick's ``convert``, and
 ``runs/place.png`` the placed design of the same run (``make place-picture``). ``runs/eco_cells.png``
-shows the spares and the patch's cells of run 18 (``make build/eco/layout/eco_cells.png``), as made.
+shows the spares and the patch's cells of the release 1.1 layout of runs 21 and 22, and
+``runs/eco_cells_r18.png`` those of run 18 (``make build/eco/layout/eco_cells.png``), as made.

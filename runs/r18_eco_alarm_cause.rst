@@ -7,7 +7,7 @@ RTL by ``eco/rtl.patch``, synthesized with 1.0's script and lists (81,475 cells 
 run is that ECO on the working tree (routed DEF SHA-256 ``895c1203...``), with a whole sign-off
 of ``chirk_aes_eco`` from the same files. Run 19 rebuilds it from a clean checkout.
 
-.. image:: eco_cells.png
+.. image:: eco_cells_r18.png
    :width: 800
 
 The spares are in red and the patch's 65 cells in blue (``make build/eco/layout/eco_cells.png``).

@@ -18,18 +18,18 @@ chirk_aes,timed_endpoints,75115
 chirk_aes,wire_length_um,8.58872e+06
 chirk_aes_eco,bench_block_interval_cycles,100
 chirk_aes_eco,bench_latency_cycles,203
-chirk_aes_eco,cell_area_um2,2.00722e+06
+chirk_aes_eco,cell_area_um2,2.00731e+06
 chirk_aes_eco,core_area_um2,4.94082e+06
 chirk_aes_eco,die_area_um2,5.03967e+06
 chirk_aes_eco,die_aspect_ratio,1.49946
-chirk_aes_eco,excepted_endpoints,14016
+chirk_aes_eco,excepted_endpoints,14020
 chirk_aes_eco,exceptions,32
-chirk_aes_eco,hold_slack_ns,0.086021
+chirk_aes_eco,hold_slack_ns,0.085929
 chirk_aes_eco,latency_spread_cycles,0
 chirk_aes_eco,max_delays_ns,108.11
 chirk_aes_eco,period_ns,6.45
-chirk_aes_eco,power_mw,164.931
-chirk_aes_eco,setup_slack_ns,0.232604
-chirk_aes_eco,synth_cells,81475
-chirk_aes_eco,timed_endpoints,75151
-chirk_aes_eco,wire_length_um,8.6104e+06
+chirk_aes_eco,power_mw,164.953
+chirk_aes_eco,setup_slack_ns,0.232605
+chirk_aes_eco,synth_cells,81581
+chirk_aes_eco,timed_endpoints,75163
+chirk_aes_eco,wire_length_um,8.61219e+06
