@@ -183,8 +183,8 @@ was reviewed in the same way before it was carried out. Its five findings and th
      - serious
      - ``eco/checks.patch`` gives the cause register the alarm's row (class none, a cone of every
        share), and the ECO links the new flip-flops behind ``u_check.alarm`` (class none).
-     - The scan share check on the ECO's final netlist: 0 of 14,804 links join two shares (run
-       18). Its self-test on that netlist also trades ``u_check.alarm_cause[0]`` with a flip-flop
+     - The scan share check on the ECO's final netlist: 0 of 14,806 links join two shares (runs
+       21 and 22, with the alarm's two copies also behind ``u_check.alarm``). Its self-test on that netlist also trades ``u_check.alarm_cause[0]`` with a flip-flop
        of share a0 and passes only when the check reports the link that this makes
        (``make eco-scan-shares-selftest``).
    * - E-2
@@ -196,8 +196,9 @@ was reviewed in the same way before it was carried out. Its five findings and th
        whose values equal a net of the layout, and puts a single gate in front of each changed
        read data register.
      - Run 18 lists the 1.0 net that each cause joins and the cells in each cause bit's copied
-       cone (3 to 9, the most for the OR of the lane flags, which no 1.0 net carries). The patch
-       adds 65 cells in all. The equivalence check of the final netlist with the patched RTL proves
+       cone (3 to 9, the most for the OR of the lane flags, which no 1.0 net carries). With the
+       alarm's copies (run 21) the patch adds 65 cells in all, the majority gate and a clock leaf
+       buffer among them. The equivalence check of the final netlist with the patched RTL proves
        the joins.
    * - E-3
      - Repair resizes a 1.0 driver that gained a load, which moves its origin, and the router
@@ -206,8 +207,8 @@ was reviewed in the same way before it was carried out. Its five findings and th
      - Every 1.0 cell and net is held during the ECO's repair, which only buffers or sizes new
        cells, and the bound on rerouted nets comes from a trial run.
      - The sign-off of ``chirk_aes_eco`` with [frozen] (pins, pin order, outline, placement) and
-       goals: 0 cells moved, resized or removed, 550 added (bound 560), 346 nets rerouted (bound
-       400), runs 18 and 19.
+       goals: 0 cells moved, resized or removed, 548 added (bound 560), 335 nets rerouted
+       (bound 400), run 22.
    * - E-4
      - The fault campaigns compile the checkout's RTL, so on 1.1 they simulate 1.0, and on the
        patched copy their target check rejects a checker register that is neither control nor
@@ -216,12 +217,12 @@ was reviewed in the same way before it was carried out. Its five findings and th
      - Both campaigns take the RTL, fault bench and target list as arguments, ``eco/checks.patch``
        names the cause register as data, and from ID version 2 on each run reads ALARM_CAUSE
        through the register port and fails an alarm that leaves it 0.
-     - ``make eco-fault-campaign`` and ``eco-fault-campaign-netlist`` (run 19). On the patched
-       RTL every one of the 7,455 runs keeps its 1.0 class except the seven flips of
-       ``u_check.alarm`` itself, which raise the alarm with no cause and leave ALARM_CAUSE 0. These
-       seven fail the campaign and stay as a listed miss, since no cause bit describes an upset of
-       the alarm flip-flop (:doc:`interface`). With a cause bit disconnected, 23 of 38 lane runs
-       were judged so, which shows that the judgement can fail.
+     - ``make eco-fault-campaign`` and ``eco-fault-campaign-netlist``. In run 19 the seven
+       flips of ``u_check.alarm`` itself raised the alarm with no cause and failed the RTL
+       campaign. Release 1.1 now holds the alarm in three copies whose majority drives the port
+       (run 21), and the RTL campaign passes: 7,469 runs, none with an alarm that leaves
+       ALARM_CAUSE 0, the 21 flips of the copies all masked (runs 21 and 22). With a cause bit
+       disconnected, 23 of 38 lane runs were judged so, which shows that the judgement can fail.
    * - E-5
      - A detailed route of the ECO in CI costs minutes in proportion to the whole design, which
        takes CI past its 30-minute aim.
@@ -230,4 +231,12 @@ was reviewed in the same way before it was carried out. Its five findings and th
        run) and the patched synthesis. The ECO's layout, sign-off and checks run in
        ``make signoff``.
      - CI time: 34.8 minutes for 25 targets on an idle machine (run 20), against 24 to 32 before
-       1.1.
+       1.1, and 38.0 minutes for commit 528cc38 with a sign-off running beside it for about 20 of them
+       (run 22).
+
+The alarm's three copies answer the campaign's judgement rather than a finding of the review. They
+are checked by the alarm cause bench alone, which upsets each copy and each pair for one cycle with
+the alarm low and high. The sign-off's bench may not reach inside the design, and from the ports the
+copies always agree, so a mutant of the vote is caught by the sign-off only where its proof decides
+it equivalent (mutant 111 of run 21 was). Two copies upset in the same cycle still raise an alarm
+with no cause, or clear one; the campaign injects one fault at a time and does not cover that.

@@ -298,27 +298,33 @@ every fast-corner figure on an SRAM path pairs that view with the cells' -40 C v
 Release 1.1
 -----------
 
-Release 1.1 is release 1.0's layout with the alarm cause register added by a functional ECO. For
-the chip, three things change:
+Release 1.1 is release 1.0's layout with the alarm cause register and two copies of the alarm
+flip-flop added by a functional ECO. For the chip, four things change:
 
 - ALARM_CAUSE at 0x30 gives the detector that raised ``alarm`` (:doc:`interface`), and ID reads
   version 2. The chip's fault log should read ALARM_CAUSE on ``alarm``, keep it, and clear the bits
-  that it has logged with a write of 1. ALARM_CLEAR still clears ``alarm`` alone. ``alarm`` high
-  with ALARM_CAUSE at 0 means that the alarm flip-flop itself was upset.
+  that it has logged with a write of 1. ALARM_CLEAR still clears ``alarm`` alone.
+- ``alarm`` is the majority of three flip-flops, so an upset of one of them neither raises nor
+  clears it. The port is driven by the majority gate (two ``sg13g2_nand2_2`` and one
+  ``sg13g2_o21ai_1`` in front of 1.0's output path) instead of straight by a flip-flop, so its
+  clock-to-output delay in the 1.1 models includes the gate.
 - 423 spare gates in 47 clusters, each with its own ``sg13g2_tielo``, stand on a 7 by 5 grid over
   the standard-cell area, two clusters a tile in the twelve densest tiles (the lanes and the spine).
   Each cluster holds one ``sg13g2_inv_2``, ``buf_2``, ``nand2_2``, ``nor2_2``, ``xor2_1``,
   ``xnor2_1``, ``a22oi_1``, ``o21ai_1`` and ``mux2_2`` with every input tied low and every output
   open. Their names (``spare_<column>_<row>_<cluster>_<cell>``) and places are in the DEF, and
-  ``runs/eco_cells.png`` shows them. A later metal-only change reconnects them; there are no spare
-  flip-flops.
-- Scan chain 5 holds the six new flip-flops after ``u_check.alarm`` and grows from 555 to 561
-  flip-flops. The chip's test hookup must take the chain report of the 1.1 layout.
+  ``runs/eco_cells.png`` shows them. A later metal-only change reconnects them. There are no spare
+  flip-flops, because a tied scan flip-flop is in no chain, has no RTL register and takes its scan
+  data from a tie, which the scan shift, cone and scan share checks reject (run 21).
+- Scan chain 5 holds the eight new flip-flops (the alarm's two copies and the six cause bits)
+  after ``u_check.alarm`` and grows from 555 to 563 flip-flops. The chip's test hookup must take the chain report of the 1.1 layout.
 
 Pins, pin order, outline, the supply grid and the place of every 1.0 cell are those of release 1.0
-(the sign-off's frozen check of run 19), so a chip floorplan made for 1.0 takes 1.1 unchanged. The
+(the sign-off's frozen check of run 22), so a chip floorplan made for 1.0 takes 1.1 unchanged. The
 setup and hold slack of the figures table hold for 1.1 as well (+0.233 and +0.086 ns), its power is
-164.9 mW and its utilization 62.37%. ``make eco`` builds 1.1 from 1.0's final database, and
+165.0 mW and its utilization 62.37% (run 22). The eight new flip-flops hang on a leaf buffer of their
+own, a copy of the alarm's leaf buffer on the same branch of the tree, so their clock arrives with
+the alarm's. ``make eco`` builds 1.1 from 1.0's final database, and
 ``make eco-views`` its hand-off views in ``build/eco/views`` by the recipe of the next section. The
 1.1 views are made as 1.0's are, from the same unchanged scripts, so their slow and fast parasitics
 rest on the same scaled extraction and not on the sign-off's own. The two differ in method, which

@@ -28,14 +28,15 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# The patch's 65 cells (with a scan enable and a reset buffer for the new flip-flops), 15 hold
-# buffers of the repair and 470 spares with their tie cells made 550 in the trial run.
+# The patch's cells (65 with the alarm's copies, their vote and a clock leaf buffer of their own;
+# 15 hold buffers when they sat on an early leaf) and 470 spares with their tie cells made 550 in
+# the trial run of run 18 and 548 in run 22.
 [[goal]]
 figure = "cells_added"
 max = 560
 
-# The patch touches 165 nets. The router also reroutes neighbours of the changed nets and clock
-# trunks, which took the trial run to 346 nets.
+# The patch touches 163 to 165 nets. The router also reroutes neighbours of the changed nets and
+# clock trunks, which took the trial run to 346 nets (335 in run 22).
 [[goal]]
 figure = "nets_rerouted"
 max = 400
