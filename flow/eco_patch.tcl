@@ -72,18 +72,20 @@ foreach item $eco_pins {
   $iterm connect $net
   touch $net
 }
+proc move_pin {iterm net} {
+  touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  touch $net
+}
+
 foreach item $eco_rewire {
   lassign $item name pin net_name
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "the patch moves a pin of $name, which the layout lacks"
   }
-  set iterm [$inst findITerm $pin]
-  touch [$iterm getNet]
-  $iterm disconnect
-  set net [find_net $net_name]
-  $iterm connect $net
-  touch $net
+  move_pin [$inst findITerm $pin] [find_net $net_name]
 }
 set removed 0
 foreach name $eco_removed {
@@ -220,10 +222,7 @@ for {set first 0} {$first < [llength $eco_flops]} {incr first $eco_clock_fanout}
     if {$flop eq "NULL"} {
       error "no new flip-flop $flop_name"
     }
-    set iterm [$flop findITerm $eco_clock_pin]
-    touch [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $leaf
+    move_pin [$flop findITerm $eco_clock_pin] $leaf
     lassign [$flop getLocation] flop_x flop_y
     incr x $flop_x
     incr y $flop_y
