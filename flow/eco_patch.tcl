@@ -204,16 +204,13 @@ foreach iterm [$leaf_buffer getITerms] {
     set leaf_output [[$iterm getMTerm] getName]
   }
 }
-touch $parent_clock
-set leaves {}
 for {set first 0} {$first < [llength $eco_flops]} {incr first $eco_clock_fanout} {
-  set name eco_clock_leaf_[llength $leaves]
+  set name eco_clock_leaf_[expr {$first / $eco_clock_fanout}]
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
   set leaf [odb::dbNet_create $block ${name}_net]
   $leaf setSigType CLOCK
   [$buffer findITerm $leaf_input] connect $parent_clock
   [$buffer findITerm $leaf_output] connect $leaf
-  touch $leaf
   set x 0
   set y 0
   set group [lrange $eco_flops $first [expr {$first + $eco_clock_fanout - 1}]]
@@ -230,7 +227,6 @@ for {set first 0} {$first < [llength $eco_flops]} {incr first $eco_clock_fanout}
   $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
   $buffer setPlacementStatus PLACED
   lappend added $buffer
-  lappend leaves $buffer
   puts "clock: $name on [$parent_clock getName] drives [llength $group] new flip-flops"
 }
 place_new_cells
