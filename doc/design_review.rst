@@ -184,7 +184,8 @@ was reviewed in the same way before it was carried out. Its five findings and th
      - ``eco/checks.patch`` gives the cause register the alarm's row (class none, a cone of every
        share), and the ECO links the new flip-flops behind ``u_check.alarm`` (class none).
      - The scan share check on the ECO's final netlist: 0 of 14,806 links join two shares (runs
-       21 and 22, with the alarm's two copies also behind ``u_check.alarm``). Its self-test on that netlist also trades ``u_check.alarm_cause[0]`` with a flip-flop
+       21 and 22, with the alarm's two copies also behind ``u_check.alarm``). Its self-test on
+       that netlist also trades ``u_check.alarm_cause[0]`` with a flip-flop
        of share a0 and passes only when the check reports the link that this makes
        (``make eco-scan-shares-selftest``).
    * - E-2
@@ -231,8 +232,8 @@ was reviewed in the same way before it was carried out. Its five findings and th
        run) and the patched synthesis. The ECO's layout, sign-off and checks run in
        ``make signoff``.
      - CI time: 34.8 minutes for 25 targets on an idle machine (run 20), against 24 to 32 before
-       1.1, and 38.0 minutes for commit 528cc38 with a sign-off running beside it for about 20 of them
-       (run 22).
+       1.1, 38.0 minutes for commit 528cc38 with a sign-off beside it for about 20 of them, and
+       41.9 minutes for commit 937eb21 with nothing else running (run 22), over the aim.
 
 The alarm's three copies answer the campaign's judgement rather than a finding of the review. They
 are checked by the alarm cause bench alone, which upsets each copy and each pair for one cycle with

@@ -317,19 +317,19 @@ flip-flop added by a functional ECO. For the chip, four things change:
   flip-flops, because a tied scan flip-flop is in no chain, has no RTL register and takes its scan
   data from a tie, which the scan shift, cone and scan share checks reject (run 21).
 - Scan chain 5 holds the eight new flip-flops (the alarm's two copies and the six cause bits)
-  after ``u_check.alarm`` and grows from 555 to 563 flip-flops. The chip's test hookup must take the chain report of the 1.1 layout.
+  after ``u_check.alarm`` and grows from 555 to 563 flip-flops. The chip's test hookup must take
+  the chain report of the 1.1 layout.
 
 Pins, pin order, outline, the supply grid and the place of every 1.0 cell are those of release 1.0
 (the sign-off's frozen check of run 22), so a chip floorplan made for 1.0 takes 1.1 unchanged. The
 setup and hold slack of the figures table hold for 1.1 as well (+0.233 and +0.086 ns), its power is
-165.0 mW and its utilization 62.37% (run 22). The eight new flip-flops hang on a leaf buffer of their
-own, a copy of the alarm's leaf buffer on the same branch of the tree, so their clock arrives with
-the alarm's. ``make eco`` builds 1.1 from 1.0's final database, and
-``make eco-views`` its hand-off views in ``build/eco/views`` by the recipe of the next section. The
-1.1 views are made as 1.0's are, from the same unchanged scripts, so their slow and fast parasitics
-rest on the same scaled extraction and not on the sign-off's own. The two differ in method, which
-is why the views' SDC and Liberty checks compare each view with the project's timing of the same
-layout.
+165.0 mW and its utilization 62.37% (run 22). The eight new flip-flops hang on a leaf buffer of
+their own, a copy of the alarm's leaf buffer on the same branch of the tree, so their clock arrives
+with the alarm's. ``make eco`` builds 1.1 from 1.0's final database, and ``make eco-views`` its
+hand-off views in ``build/eco/views`` by the recipe of the next section. The 1.1 views are made as
+1.0's are, from the same unchanged scripts, so their slow and fast parasitics rest on the same
+scaled extraction and not on the sign-off's own. The two differ in method, which is why the views'
+SDC and Liberty checks compare each view with the project's timing of the same layout.
 
 Hand-off views
 --------------

@@ -42,11 +42,11 @@ alarm's own next state) are left as they are. The copies' D pins join the old fl
    scan: 8 flip-flops after u_check.alarm in chain 5, now 563 flip-flops
 
 ``eco/checks.patch`` names the two copies as control registers of the fault campaign and gives them
-the alarm's share class. The copy's fault target list is generated from the patched RTL when
-``make eco-src`` makes the copy, rather than patched. The alarm cause bench (``eco/tb.patch``) upsets
-each copy, and each pair, for one cycle with the alarm low and high, and checks on every cycle that
-the copies agree outside an upset. It was seen to fail on the port taken from one copy, on an OR and
-an AND of the copies, on a copy that keeps its own value and on a copy that ignores ALARM_CLEAR
+the alarm's share class. The copy's fault target list is generated from the patched RTL when ``make
+eco-src`` makes the copy, rather than patched. The alarm cause bench (``eco/tb.patch``) upsets each
+copy, and each pair, for one cycle with the alarm low and high, and checks on every cycle that the
+copies agree outside an upset. It was seen to fail on the port taken from one copy, on an OR and an
+AND of the copies, on a copy that keeps its own value and on a copy that ignores ALARM_CLEAR
 (``tb/README.rst`` of the patched copy).
 
 Results

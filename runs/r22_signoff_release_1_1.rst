@@ -89,5 +89,6 @@ Mutants: 1.0's draw left 2, 7 and 93 (92 set aside by the check's rules), as lis
 vote's ``alarm & alarm_b`` stuck at 0) equivalent. None of the survivors lies in the new logic.
 
 CI on a clean clone of commit 528cc38 with an empty HOME passed all 25 targets in 38.0 minutes,
-run beside this sign-off. Not checked in this run: the kit's extra DRC rules and density (run 16),
+run beside this sign-off, and on commit 937eb21 with nothing else running in 41.9 minutes, over
+the 30-minute aim. Not checked in this run: the kit's extra DRC rules and density (run 16),
 the inside of the SRAMs, glitch power, and two copies of the alarm upset in one cycle.
