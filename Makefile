@@ -163,7 +163,7 @@ CI_DIR = $(BUILD)/ci
 TESTS = model-test sim-rtl signoff-function synth eq eq-selftest audit-selftest check-copies check-copies-selftest \
         place eq-place check-floorplan check-floorplan-selftest utilization audit-place signoff-early \
         final-checks check-floorplan-band-selftest netlist-cones-selftest check-scan-shares-selftest scan-shift-selftest \
-        netlist-four-state-selftest fault-campaign-netlist-selftest signoff-routed eco-test
+        netlist-four-state-selftest fault-campaign-netlist-selftest signoff-routed eco-test metal-test
 
 # make stops at the first failure, so reaching the end means every step passed
 test: $(TESTS)

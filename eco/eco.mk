@@ -213,3 +213,4 @@ eco-sim-cause: $(ECO_STAMP)
 	  $(call sim_verdict,$(ECO_CAUSE_DIR)/cause.log,alarm cause bench)
 
 include eco/fault.mk
+include eco/metal.mk
