@@ -121,7 +121,7 @@ METAL_BASE_REFERENCE = eco/metal/base_1_1.txt
 METAL_BASE_COMMAND = $(LAYOUT_GDS_PYTHON) scripts/gds_layers.py check-base --gds $(ECO_FINAL).gds --def $(ECO_FINAL).def \
   --reference $(METAL_BASE_REFERENCE)
 
-.PHONY: metal metal-base metal-match
+.PHONY: metal metal-base metal-base-selftest metal-match
 
 metal: $(METAL_LAYOUT)/6_final.gds
 
@@ -136,6 +136,12 @@ $(METAL_LAYOUT)/base.txt: $(METAL_LAYOUT)/base.sum
 	mv $@.new $@
 	@tail -n 1 $@
 
+# the base check must stop on a moved base shape, a moved cell and a changed DEF line of 1.1's
+# layout, and must pass a Metal2 shape added, which the mask list must show alone
+metal-base-selftest: $(ECO_FINAL).gds
+	$(LAYOUT_GDS_PYTHON) scripts/gds_layers.py selftest --gds $(ECO_FINAL).gds --def $(ECO_FINAL).def \
+	  --reference $(METAL_BASE_REFERENCE) --work $(METAL_DIR)/base_selftest
+
 # the changed registers against the 1.2 synthesis, mapped onto the spare masters
 METAL_SPARE_MASTERS = sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_xor2_1 sg13g2_xnor2_1 \
                       sg13g2_a22oi_1 sg13g2_o21ai_1 sg13g2_mux2_2
@@ -144,7 +150,7 @@ METAL_MATCH_INPUTS = $(ECO_FINAL).v $(ECO_FINAL).def $(METAL_SYNTH_NETLIST) $(CE
                      scripts/metal_match.py scripts/eco_match.py scripts/netlist_cones.py scripts/verilog_netlist.py
 METAL_MATCH_COMMAND = $(PYTHON) scripts/metal_match.py --old $(ECO_FINAL).v --new $(METAL_SYNTH_NETLIST) \
   --def $(ECO_FINAL).def --liberty $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) --spare-masters $(METAL_SPARE_MASTERS) \
-  --strong-masters $(METAL_STRONG_MASTERS) --repair-masters sg13g2_inv_2 sg13g2_buf_2 --long-net 250 \
+  --strong-masters $(METAL_STRONG_MASTERS) --repair-masters sg13g2_inv_2 sg13g2_buf_2 --long-net 250 --jobs 4 \
   --tcl $(METAL_LAYOUT)/patch_plan.tcl --report $(METAL_LAYOUT)/reports/patch_match.txt
 METAL_PNR = LAYOUT_DIR=$(METAL_LAYOUT) METAL_START=$(abspath $(ECO_LAYOUT))/6_final.odb $(PNR_RUN)
 METAL_FLOW_SCRIPTS = flow/config.tcl flow/reports.tcl
@@ -166,14 +172,20 @@ define metal_stage
 endef
 
 $(METAL_LAYOUT)/patch.sum: $(METAL_LAYOUT)/patch_plan.tcl $(ECO_LAYOUT)/6_final.odb FORCE
-	$(call stamp,$(ECO_LAYOUT)/6_final.odb $(METAL_LAYOUT)/patch_plan.tcl $(METAL_FLOW_SCRIPTS) flow/metal_patch.tcl \
-	  $(LAYOUT_LIB_DIR)/*,$(PNR_VERSION))
+	$(call stamp,$(ECO_LAYOUT)/6_final.odb $(ECO_FINAL).def $(METAL_LAYOUT)/patch_plan.tcl $(METAL_FLOW_SCRIPTS) \
+	  flow/metal_patch.tcl scripts/net_layers.py $(LAYOUT_LIB_DIR)/*,$(PNR_VERSION))
 
-$(METAL_LAYOUT)/patch.odb $(METAL_LAYOUT)/touched_nets.tcl &: $(METAL_LAYOUT)/patch.sum
+# the patch, and the layers of each touched net's wire in 1.1: nets on Metal1 to Metal4 alone get
+# their branches there
+$(METAL_LAYOUT)/patch.odb $(METAL_LAYOUT)/touched_nets.tcl $(METAL_LAYOUT)/low_nets.tcl &: $(METAL_LAYOUT)/patch.sum
 	$(call metal_stage,metal_patch,patch)
+	$(PYTHON) scripts/net_layers.py --def $(ECO_FINAL).def --nets $(METAL_LAYOUT)/touched_nets.tcl \
+	  --low Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3 --lef $(CELL_KIT)/lef/sg13g2_stdcell.lef \
+	  --report $(METAL_LAYOUT)/reports/metal_nets.rpt --tcl $(METAL_LAYOUT)/low_nets.tcl
 
 $(METAL_LAYOUT)/5_route.sum: $(METAL_LAYOUT)/patch.odb FORCE
-	$(call stamp,$(METAL_LAYOUT)/patch.odb $(METAL_LAYOUT)/touched_nets.tcl $(METAL_FLOW_SCRIPTS) flow/metal_route.tcl \
+	$(call stamp,$(METAL_LAYOUT)/patch.odb $(METAL_LAYOUT)/touched_nets.tcl $(METAL_LAYOUT)/low_nets.tcl \
+	  $(METAL_FLOW_SCRIPTS) flow/metal_route.tcl \
 	  $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_MACRO_VIEWS) $(LAYOUT_RC_RULES) $(LAYOUT_LIB_DIR)/*,$(PNR_VERSION))
 
 $(METAL_LAYOUT)/5_route.odb: $(METAL_LAYOUT)/5_route.sum
@@ -201,3 +213,66 @@ $(METAL_LAYOUT)/6_final.gds: $(METAL_LAYOUT)/6_final.gds.sum
 	$(METAL_GDS_COMMAND) > $(METAL_LAYOUT)/logs/6_gds.log 2>&1 || { tail -20 $(METAL_LAYOUT)/logs/6_gds.log; exit 1; }
 	@tail -1 $(METAL_LAYOUT)/logs/6_gds.log
 
+
+# the project's checks on the final layout of 1.2, as on 1.1's, with 1.1's scan chains
+METAL_CHECKS_BUILD = $(METAL_DIR)/checks
+METAL_FINAL = $(METAL_LAYOUT)/6_final
+METAL_CHECK_VARIABLES = BUILD=$(METAL_CHECKS_BUILD) FINAL_NETLIST=$(METAL_FINAL).v FINAL_DEF=$(METAL_FINAL).def \
+  FINAL_GDS=$(METAL_FINAL).gds RTL="$(METAL_RTL)" SYNTH_STAGES=$(METAL_SYNTH_DIR)/stages \
+  SCAN_CHAINS=$(ECO_LAYOUT)/reports/scan_chains.rpt SCAN_SHARES_SCRIPT=$(METAL_SRC)/scripts/check_scan_shares.py \
+  NETLIST_TB=$(METAL_SRC)/tb/netlist/chirk_netlist_tb.sv
+METAL_CLOCK_COMMAND = $(subst $(LAYOUT_DIR)/,$(METAL_LAYOUT)/,$(LAYOUT_CLOCK_COMMAND))
+
+.PHONY: metal-checks metal-masks metal-spares
+
+metal-checks: $(METAL_FINAL).gds $(METAL_STAMP)
+	$(MAKE) $(METAL_CHECK_VARIABLES) audit eq-final netlist-four-state scan-shift netlist-cones check-scan-shares \
+	  $(ECO_SCAN_SHARES_SELFTEST)
+	$(PYTHON) scripts/check_copies.py $(METAL_FINAL).v
+	$(PYTHON) scripts/check_floorplan.py $(METAL_FINAL).def
+	$(PYTHON) scripts/utilization.py $(METAL_FINAL).def
+	$(METAL_CLOCK_COMMAND) --out $(METAL_LAYOUT)/reports/clock_report.txt
+
+# the masks that the change needs, from a layer-by-layer comparison of the 1.1 and 1.2 layouts, and
+# the spares that are left
+METAL_MASKS = $(METAL_LAYOUT)/reports/masks.rst
+METAL_SPARES = $(METAL_LAYOUT)/reports/spares.rst
+
+metal-masks: $(METAL_MASKS)
+
+$(METAL_MASKS): $(METAL_FINAL).gds $(ECO_FINAL).gds scripts/gds_layers.py
+	$(LAYOUT_GDS_PYTHON) scripts/gds_layers.py masks --old $(ECO_FINAL).gds --new $(METAL_FINAL).gds --out $@
+
+metal-spares: $(METAL_SPARES)
+
+$(METAL_SPARES): $(METAL_FINAL).def scripts/spare_inventory.py
+	$(PYTHON) scripts/spare_inventory.py $(METAL_FINAL).def --out $@ --cells $(METAL_LAYOUT)/reports/spares.txt
+
+# the picture of the taken spares and their nets
+METAL_PICTURE = $(METAL_LAYOUT)/metal_spares.png
+
+$(METAL_PICTURE): $(METAL_FINAL).def $(METAL_LAYOUT)/patch_plan.tcl flow/eco_picture.py
+	$(LAYOUT_GDS_PYTHON) flow/eco_picture.py --def $(METAL_FINAL).def $(addprefix --lef ,$(filter %.lef,$(LAYOUT_MACRO_VIEWS))) \
+	  --new "^($$(tr -s '{} ' '\n' < $(METAL_LAYOUT)/touched_nets.tcl | grep '^spare_.*_[a-z0-9]*_[12]$$' | paste -sd'|'))$$" --out $@
+
+# hand-off views of 1.2 by 1.0's recipe
+METAL_VIEWS_VARIABLES = VIEWS_LAYOUT_DIR=$(METAL_LAYOUT) VIEWS_DIR=$(METAL_DIR)/views VIEWS_WORK=$(METAL_DIR)/views_work
+
+.PHONY: metal-views metal-signoff metal-signoff-run
+
+metal-views: $(METAL_FINAL).gds
+	$(MAKE) $(METAL_VIEWS_VARIABLES) views views-selftest
+
+# the whole sign-off of 1.2, after 1.1's in make signoff, since one runs at a time
+METAL_SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)_metal
+
+metal-signoff-run: $(METAL_SYNTH_NETLIST) $(METAL_FINAL).def $(METAL_FINAL).gds $(METAL_STAMP) \
+                   $(if $(filter signoff,$(MAKECMDGOALS)),| eco-signoff-run)
+	signoff run $(METAL_SIGNOFF_CONFIG) -j 12 --out $(METAL_SIGNOFF_OUT) $(SIGNOFF_RUN_ARGS)
+
+metal-signoff: metal-signoff-run metal-eq metal-checks metal-base-selftest metal-fault-campaign \
+               metal-fault-campaign-netlist metal-fault-campaign-netlist-selftest metal-fault-clear-selftest \
+               metal-fault-clear-selftest-netlist metal-views metal-masks metal-spares $(METAL_PICTURE)
+	@echo "metal-signoff: the sign-off of 1.2 and the project's checks on it finished; see $(METAL_SIGNOFF_OUT)/report.json"
+
+include eco/metal/fault.mk

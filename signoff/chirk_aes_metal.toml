@@ -12,7 +12,8 @@ gds = "build/metal/layout/6_final.gds"
 [frozen]
 start = "build/eco/layout/6_final.def"
 keep = ["pins", "pin_order", "outline", "base_layers"]
-reason = "a metal-only ECO on release 1.1's final database: the patch re-wires spare gates that 1.1 placed, and no cell is added, removed, moved or resized"
+layers = ["TopVia2", "TopMetal2"]
+reason = "a metal-only ECO on release 1.1's final database: the patch re-wires spare gates that 1.1 placed, and no cell is added, removed, moved or resized. The branches to the spares reach Metal5 and TopMetal1 through Via4 and TopVia1 in the trial (the long alarm cause and clear nets already run on Metal5, and the lower layers are full with every other net fixed), so only TopVia2 and TopMetal2 stay frozen as layers"
 
 [[goal]]
 figure = "cells_added"
@@ -29,3 +30,18 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The patch touches 29 nets; the trial route also moved 3 short nets beside the taken spares, whose
+# fixed wires shut a spare's pins in, so 32 nets were rerouted.
+[[goal]]
+figure = "nets_rerouted"
+max = 40
+
+# slack within 20 ps (setup) and 10 ps (hold) of release 1.1's, +0.2326 and +0.0859 ns in run 22
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.2126
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0759

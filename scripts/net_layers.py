@@ -1,0 +1,157 @@
+#!/usr/bin/env python3
+"""Routing layers of each touched net in a routed DEF, the nets that keep to the lower layers, and
+the nets on the lower layers alone whose wires pass over a taken spare."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+def net_sections(path):
+    text = Path(path).read_text()
+    start = text.find("\nNETS ")
+    end = text.find("END NETS", start)
+    if start < 0 or end < 0:
+        raise SystemExit(f"net_layers: {path} has no NETS section")
+    sections = {}
+    for block in text[start:end].split("\n    - ")[1:]:
+        sections[block.split()[0]] = block
+    return sections
+
+
+def layers_of(block):
+    layers = set()
+    for line in block.splitlines():
+        words = line.strip().split()
+        if len(words) < 2 or words[0] not in ("NEW", "+"):
+            continue
+        if words[0] == "+":
+            if words[1] not in ("ROUTED", "FIXED") or len(words) < 3:
+                continue
+            words = words[1:]
+        layers.add(words[1])
+        last = words[-1].rstrip(";")
+        if not last.endswith(")") and re.match(r"(Top)?Via", last):
+            layers.add(last.split("_")[0])
+    return layers
+
+
+def cell_sizes(paths):
+    sizes = {}
+    for path in paths:
+        for match in re.finditer(r"MACRO (\S+)(.*?)END \1", Path(path).read_text(), re.S):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", match.group(2))
+            if size:
+                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def spare_windows(def_file, spares, sizes, margin):
+    text = Path(def_file).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    windows = []
+    for name in spares:
+        found = re.search(r"^\s*- %s (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)" % re.escape(name), text, re.M)
+        if found is None:
+            raise SystemExit(f"net_layers: no spare {name} in {def_file}")
+        width, height = sizes[found.group(1)]
+        x, y = int(found.group(2)), int(found.group(3))
+        if found.group(4) in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        windows.append((x - margin * units, y - margin * units, x + (width + margin) * units, y + (height + margin) * units))
+    return windows
+
+
+def shapes(block):
+    """Bounding boxes of a net's wire segments, patches and vias, in database units."""
+    for line in block.splitlines():
+        words = line.strip().split()
+        if len(words) < 2 or words[0] not in ("NEW", "+"):
+            continue
+        if words[0] == "+":
+            if words[1] not in ("ROUTED", "FIXED"):
+                continue
+            words = words[1:]
+        text = " ".join(words[2:])
+        rect = re.match(r"\( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)", text)
+        if rect:
+            x, y, x0, y0, x1, y1 = map(int, rect.groups())
+            yield x + x0, y + y0, x + x1, y + y1
+            continue
+        xs, ys = [], []
+        last_x = last_y = None
+        for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", text):
+            last_x = last_x if x == "*" else int(x)
+            last_y = last_y if y == "*" else int(y)
+            xs.append(last_x)
+            ys.append(last_y)
+        if xs:
+            yield min(xs), min(ys), max(xs), max(ys)
+
+
+def crosses(block, windows):
+    for x0, y0, x1, y1 in shapes(block):
+        for wx0, wy0, wx1, wy1 in windows:
+            if x0 <= wx1 and x1 >= wx0 and y0 <= wy1 and y1 >= wy0:
+                return True
+    return False
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--nets", required=True, help="Tcl file that sets metal_touched")
+    parser.add_argument("--low", nargs="+", required=True, help="layers that the branches keep to")
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--tcl", required=True,
+                        help="written: metal_low_nets, the touched nets on --low alone, and metal_movable_nets")
+    parser.add_argument("--lef", nargs="+", required=True, help="cell views, for the spares' outlines")
+    parser.add_argument("--margin", type=float, default=1.0, help="microns around a taken spare")
+    arguments = parser.parse_args()
+
+    text = Path(arguments.nets).read_text()
+    found = re.search(r"set metal_touched \{(.*)\}\s*$", text, re.M)
+    if found is None:
+        raise SystemExit(f"net_layers: {arguments.nets} sets no metal_touched")
+    names = re.findall(r"\{([^{}]*)\}|(\S+)", found.group(1))
+    names = [braced or bare for braced, bare in names]
+    sections = net_sections(arguments.def_file)
+    low = set(arguments.low)
+    rows = []
+    low_nets = []
+    for name in names:
+        block = sections.get(name.replace("[", "\\[").replace("]", "\\]")) or sections.get(name)
+        layers = layers_of(block) if block else set()
+        if layers <= low:
+            low_nets.append(name)
+        rows.append((name, sorted(layers)))
+    with open(arguments.report, "w") as report:
+        report.write("touched net, layers of its wire in the start layout\n")
+        for name, layers in rows:
+            report.write(f"{name:44s} {' '.join(layers) if layers else 'no wire'}\n")
+    spares = re.search(r"set metal_spares \{(.*)\}\s*$", text, re.M)
+    if spares is None:
+        raise SystemExit(f"net_layers: {arguments.nets} sets no metal_spares")
+    spares = [braced or bare for braced, bare in re.findall(r"\{([^{}]*)\}|(\S+)", spares.group(1))]
+    windows = spare_windows(arguments.def_file, spares, cell_sizes(arguments.lef), arguments.margin)
+    touched = {name.replace("[", "\\[").replace("]", "\\]") for name in names} | set(names)
+    movable = []
+    for name, block in sections.items():
+        if name in touched or "USE CLOCK" in block or "USE POWER" in block or "USE GROUND" in block:
+            continue
+        if layers_of(block) <= low and crosses(block, windows):
+            movable.append(name)
+    with open(arguments.report, "a") as report:
+        report.write(f"\nnets on {' '.join(arguments.low)} alone whose wires pass over a taken spare\n")
+        for name in movable:
+            report.write(f"{name}\n")
+    with open(arguments.tcl, "w") as tcl:
+        tcl.write("set metal_low_nets {" + " ".join("{" + name + "}" for name in low_nets) + "}\n")
+        tcl.write("set metal_movable_nets {" + " ".join("{" + name + "}" for name in movable) + "}\n")
+    print(f"net_layers: {len(names)} touched nets, {len(low_nets)} on {'/'.join(arguments.low)} alone or new, "
+          f"{len(movable)} such nets over the {len(spares)} taken spares")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
