@@ -1,0 +1,9 @@
+# layer ranges of single nets and antenna repair by metal alone for the metal-only route, which
+# OpenROAD's commands lack; read by flow/metal_route.tcl
+
+proc hold_net_layers {layers nets} {
+  set_net_routing -layers $layers $nets
+}
+
+# antenna violations are cured with metal bridges alone, since no diode may be added
+set metal_route_options {-bridge_antennas}
