@@ -1,5 +1,14 @@
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+
+# Holding single nets to a range of layers and curing antennas without cells are the router's own
+# options: without them the branches are free to use every layer, and the cell count check stops a
+# route that adds a diode.
+proc hold_net_layers {layers nets} {}
+set metal_route_options {}
+if {[file exists $root/tools/metal_route.tcl]} {
+  source $root/tools/metal_route.tcl
+}
 set_thread_count $back_end_threads
 set stage_start [clock seconds]
 set timing_report $layout_dir/reports/route_timing.rpt
@@ -47,20 +56,20 @@ puts "route: [llength $metal_touched] touched nets, [llength $metal_movable_nets
 # New nets, touched nets on the lower layers alone and the nets that make way keep to Metal2 to
 # Metal4. Touched nets whose wires reach Metal5 in 1.1 are held to Metal5, since a net held below
 # its own wire is routed anew.
-set_net_routing -layers Metal2-Metal4 [concat $metal_low_nets $metal_movable_nets]
+hold_net_layers Metal2-Metal4 [concat $metal_low_nets $metal_movable_nets]
 set upper_nets {}
 foreach name $metal_touched {
   if {[lsearch -exact $metal_low_nets $name] < 0} {
     lappend upper_nets $name
   }
 }
-set_net_routing -layers Metal2-Metal5 $upper_nets
+hold_net_layers Metal2-Metal5 $upper_nets
 step_done fix_nets
 
 set bottom_layer [lindex [split $signal_layers -] 0]
 file delete $layout_dir/reports/route_drc.rpt
 detailed_route -output_drc $layout_dir/reports/route_drc.rpt -droute_end_iter $route_end_iteration \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -bridge_antennas -verbose 1
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer {*}$metal_route_options -verbose 1
 foreach item $fixed {
   lassign $item net type
   $net setWireType $type
