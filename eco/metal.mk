@@ -5,7 +5,7 @@
 # order of their names, to a copy of its own under $(METAL_SRC), and everything of release 1.2 is
 # built from that copy.
 
-METAL_DIR = $(BUILD)/metal
+METAL_DIR ?= $(BUILD)/metal
 METAL_SRC = $(METAL_DIR)/src
 METAL_PATCHES = $(sort $(wildcard eco/metal/*.patch))
 METAL_STAMP = $(METAL_SRC)/applied.txt
@@ -181,7 +181,8 @@ $(METAL_LAYOUT)/patch.odb $(METAL_LAYOUT)/touched_nets.tcl $(METAL_LAYOUT)/low_n
 	$(call metal_stage,metal_patch,patch)
 	$(PYTHON) scripts/net_layers.py --def $(ECO_FINAL).def --nets $(METAL_LAYOUT)/touched_nets.tcl \
 	  --low Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3 --lef $(CELL_KIT)/lef/sg13g2_stdcell.lef \
-	  --report $(METAL_LAYOUT)/reports/metal_nets.rpt --tcl $(METAL_LAYOUT)/low_nets.tcl
+	  --plan $(METAL_LAYOUT)/patch_plan.tcl --report $(METAL_LAYOUT)/reports/metal_nets.rpt \
+	  --tcl $(METAL_LAYOUT)/low_nets.tcl
 
 $(METAL_LAYOUT)/5_route.sum: $(METAL_LAYOUT)/patch.odb FORCE
 	$(call stamp,$(METAL_LAYOUT)/patch.odb $(METAL_LAYOUT)/touched_nets.tcl $(METAL_LAYOUT)/low_nets.tcl \
@@ -253,7 +254,8 @@ METAL_PICTURE = $(METAL_LAYOUT)/metal_spares.png
 
 $(METAL_PICTURE): $(METAL_FINAL).def $(METAL_LAYOUT)/patch_plan.tcl flow/eco_picture.py
 	$(LAYOUT_GDS_PYTHON) flow/eco_picture.py --def $(METAL_FINAL).def $(addprefix --lef ,$(filter %.lef,$(LAYOUT_MACRO_VIEWS))) \
-	  --new "^($$(tr -s '{} ' '\n' < $(METAL_LAYOUT)/touched_nets.tcl | grep '^spare_.*_[a-z0-9]*_[12]$$' | paste -sd'|'))$$" --out $@
+	  --new "^($$(tr -s '{} ' '\n' < $(METAL_LAYOUT)/touched_nets.tcl | grep '^spare_.*_[a-z0-9]*_[12]$$' | paste -sd'|'))$$" \
+	  --nets $(METAL_LAYOUT)/reports/touched_nets.txt --old-def $(ECO_FINAL).def --out $@
 
 # hand-off views of 1.2 by 1.0's recipe
 METAL_VIEWS_VARIABLES = VIEWS_LAYOUT_DIR=$(METAL_LAYOUT) VIEWS_DIR=$(METAL_DIR)/views VIEWS_WORK=$(METAL_DIR)/views_work

@@ -44,10 +44,13 @@ foreach name $metal_nets {
   }
   odb::dbNet_create $block $name
 }
+set leaving [dict create]
 proc move_pin {iterm net} {
   set old_net [$iterm getNet]
   if {$old_net ne "NULL"} {
     dict set ::touched [$old_net getName] $old_net
+    set box [$iterm getBBox]
+    dict lappend ::leaving [$old_net getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   $iterm disconnect
   $iterm connect $net
@@ -78,6 +81,10 @@ if {[llength [$block getInsts]] != $start_cells} {
 set touched_file [open $layout_dir/touched_nets.tcl w]
 puts $touched_file "set metal_touched [list [dict keys $touched]]"
 puts $touched_file "set metal_spares [list $metal_spares]"
+puts $touched_file "set metal_leaving [list $leaving]"
+close $touched_file
+set touched_file [open $layout_dir/reports/touched_nets.txt w]
+puts $touched_file [join [dict keys $touched] "\n"]
 close $touched_file
 puts "patch: [llength $metal_spares] spares taken, [llength $metal_moved] drivers moved, [dict size $touched] nets touched"
 write_db $layout_dir/patch.odb

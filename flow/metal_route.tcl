@@ -53,26 +53,161 @@ foreach net [$block getNets] {
 }
 puts "route: [llength $metal_touched] touched nets, [llength $metal_movable_nets] nets over the taken spares may make way"
 
-# New nets, touched nets on the lower layers alone and the nets that make way keep to Metal2 to
-# Metal4. Touched nets whose wires reach Metal5 in 1.1 are held to Metal5, since a net held below
-# its own wire is routed anew.
-hold_net_layers Metal2-Metal4 [concat $metal_low_nets $metal_movable_nets]
-set upper_nets {}
-foreach name $metal_touched {
-  if {[lsearch -exact $metal_low_nets $name] < 0} {
-    lappend upper_nets $name
+# The touched nets keep their wires path by path. A net that only gains pins has every path fixed,
+# so the router adds branches to it and changes none of it. A net that loses a pin (a spare input
+# leaving its tie net, an old driver leaving its data net) has only the paths that reach that pin
+# free, so its wire is cut there. The router is held to Metal4 and below, where no fixed wire of a
+# touched net leaves it. The paths are written again in their order, so junctions keep their numbers.
+proc decode_wire {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set items {}
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op == $::odb::dbWireDecoder_PATH} {
+      lappend items [list path [$decoder getLayer]]
+    } elseif {$op == $::odb::dbWireDecoder_JUNCTION} {
+      lappend items [list junction [$decoder getJunctionValue] [$decoder getLayer]]
+    } elseif {$op == $::odb::dbWireDecoder_SHORT} {
+      lappend items [list short [$decoder getJunctionValue] [$decoder getLayer]]
+    } elseif {$op == $::odb::dbWireDecoder_VWIRE} {
+      lappend items [list virtual [$decoder getJunctionValue] [$decoder getLayer]]
+    } elseif {$op == $::odb::dbWireDecoder_POINT} {
+      lappend items [list point {*}[$decoder getPoint]]
+    } elseif {$op == $::odb::dbWireDecoder_POINT_EXT} {
+      lappend items [list point_ext {*}[$decoder getPoint_ext]]
+    } elseif {$op == $::odb::dbWireDecoder_VIA} {
+      lappend items [list via [$decoder getVia]]
+    } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
+      lappend items [list tech_via [$decoder getTechVia]]
+    } elseif {$op == $::odb::dbWireDecoder_RECT} {
+      lappend items [list rect {*}[$decoder getRect]]
+    } elseif {$op == $::odb::dbWireDecoder_ITERM} {
+      lappend items [list iterm [$decoder getITerm]]
+    } elseif {$op == $::odb::dbWireDecoder_BTERM} {
+      lappend items [list bterm [$decoder getBTerm]]
+    } else {
+      error "wire of [[$wire getNet] getName]: opcode $op is not handled"
+    }
   }
+  odb::delete_dbWireDecoder $decoder
+  return $items
 }
-hold_net_layers Metal2-Metal5 $upper_nets
+
+# each path's type: FIXED, or ROUTED where one of its points lies in one of the boxes
+proc path_types {items boxes} {
+  set types {}
+  set current -1
+  foreach item $items {
+    set kind [lindex $item 0]
+    if {$kind in {path junction short virtual}} {
+      incr current
+      lappend types FIXED
+    } elseif {$kind in {point point_ext}} {
+      lassign [lrange $item 1 2] x y
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          lset types $current ROUTED
+        }
+      }
+    }
+  }
+  return $types
+}
+
+proc encode_wire {wire items types} {
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set current -1
+  foreach item $items {
+    set kind [lindex $item 0]
+    set arguments [lrange $item 1 end]
+    switch $kind {
+      path {
+        $encoder newPath [lindex $arguments 0] [lindex $types [incr current]]
+      }
+      junction {
+        $encoder newPath [lindex $arguments 0] [lindex $types [incr current]]
+      }
+      short {
+        $encoder newPathShort [lindex $arguments 0] [lindex $arguments 1] [lindex $types [incr current]]
+      }
+      virtual {
+        $encoder newPathVirtualWire [lindex $arguments 0] [lindex $arguments 1] [lindex $types [incr current]]
+      }
+      point {
+        $encoder addPoint {*}$arguments
+      }
+      point_ext {
+        $encoder addPoint {*}$arguments
+      }
+      via {
+        $encoder addVia {*}$arguments
+      }
+      tech_via {
+        $encoder addTechVia {*}$arguments
+      }
+      rect {
+        $encoder addRect {*}$arguments
+      }
+      iterm {
+        $encoder addITerm {*}$arguments
+      }
+      bterm {
+        $encoder addBTerm {*}$arguments
+      }
+    }
+  }
+  $encoder end
+  odb::delete_dbWireEncoder $encoder
+}
+
+# a cut reaches a little past the pin, to the via over it
+proc set_path_types {net {boxes {}}} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {0 0}
+  }
+  set items [decode_wire $wire]
+  set margin [expr {round(0.3 * [$::block getDbUnitsPerMicron])}]
+  set grown {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend grown [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  }
+  set types [path_types $items $grown]
+  encode_wire $wire $items $types
+  return [list [llength [lsearch -all $types FIXED]] [llength [lsearch -all $types ROUTED]]]
+}
+
+set fixed_paths 0
+set cut_paths 0
+foreach name $metal_touched {
+  set boxes [expr {[dict exists $metal_leaving $name] ? [dict get $metal_leaving $name] : {}}]
+  lassign [set_path_types [$block findNet $name] $boxes] kept cut
+  incr fixed_paths $kept
+  incr cut_paths $cut
+}
+puts "route: $fixed_paths paths of the touched nets are fixed, $cut_paths reach a pin that leaves its net"
+
+# the branches and the nets that make way keep to Metal2 to Metal4
+hold_net_layers Metal2-Metal4 [concat $metal_touched $metal_movable_nets]
 step_done fix_nets
 
 set bottom_layer [lindex [split $signal_layers -] 0]
 file delete $layout_dir/reports/route_drc.rpt
 detailed_route -output_drc $layout_dir/reports/route_drc.rpt -droute_end_iter $route_end_iteration \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer {*}$metal_route_options -verbose 1
+  -bottom_routing_layer $bottom_layer -top_routing_layer Metal4 {*}$metal_route_options -verbose 1
 foreach item $fixed {
   lassign $item net type
   $net setWireType $type
+}
+foreach name $metal_touched {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    set items [decode_wire $wire]
+    encode_wire $wire $items [lrepeat [llength [path_types $items {}]] ROUTED]
+  }
 }
 if {[llength [$block getInsts]] != $start_cells} {
   error "the route changed the cell count from $start_cells to [llength [$block getInsts]]"

@@ -243,7 +243,6 @@ def main():
     parser.add_argument("--repair-masters", nargs="+", default=[],
                         help="spare masters left for repair, used only where no other gate serves")
     parser.add_argument("--long-net", type=float, default=250.0, help="microns that a weak master may drive")
-    parser.add_argument("--price-step", type=float, default=100.0, help="microns of distance that cost one gate")
     parser.add_argument("--term-cost", type=int, default=4)
     parser.add_argument("--term-size", type=int, default=8)
     parser.add_argument("--seed", type=int, default=1)
@@ -386,6 +385,12 @@ def main():
         costs[net] = 1 + sum(cost(other) for pin, other in connections.items() if cell.directions.get(pin) == "input")
         return costs[net]
 
+    # a net that joins an old net driven by a cell of the lowest drive
+    def weak(net):
+        chosen, _ = equal_old_net(net)
+        driver = old.driver.get(chosen) if chosen is not None else None
+        return driver is not None and driver[0] != "port" and old.instances[driver[0]][0].endswith("_1")
+
     # each changed next state as the old one OR a term, or AND NOT a term
     patches = {}
     for register in changed:
@@ -393,7 +398,7 @@ def main():
         start = new.instances[name][1][data_pin(new.cell(name), name)]
         old_name = old.registers[register]
         old_net = old.instances[old_name][1][data_pin(old.cell(old_name), old_name)]
-        found = term(library, new, old, old_net, start, old_signal, new_signal, cost, arguments)
+        found = term(library, new, old, old_net, start, old_signal, new_signal, cost, weak, arguments)
         if found is None:
             raise MatchError(f"the next state of {register} is neither the old one OR a term nor AND NOT a term")
         kind, literals = found
@@ -436,43 +441,17 @@ def main():
     # the repair masters stay usable where nothing else maps
     weak = [master for master in arguments.spare_masters if master not in arguments.strong_masters]
 
-    # Each cluster holds one spare of each master, so a master that serves twice takes a spare
-    # further away. A gate's price is one plus the distance, in units of --price-step, from the
-    # patch's pins to the free spare of its master that the next use would take. The prices follow
-    # the uses until the mapping settles, and the mapping with the least distance to its pins is
-    # kept. A weak master whose net runs long is then barred from that node. Each data net's patch
-    # is mapped and placed in turn, around its own pins.
-    def cone_leaves(literal):
-        seen, stack, found = set(), [literal >> 1], []
-        while stack:
-            node = stack.pop()
-            if node in seen or node == 0:
-                continue
-            seen.add(node)
-            kind = graph.nodes[node]
-            if kind[0] == "leaf":
-                found.append(kind[1])
-            else:
-                stack.extend((kind[1] >> 1, kind[2] >> 1))
-        return found
-
+    # Each cluster holds one spare of each master, so a master that serves twice takes a spare in
+    # another cluster. A gate's price rises by half again with each earlier use of its master, the
+    # prices follow the uses until the mapping settles, and the mapping with the least distance to
+    # its pins is kept. A weak master whose net runs long is then barred from that node. Each data
+    # net's patch is mapped and placed in turn.
     taken = set()
     cover, assignment, lengths = [], {}, {}
     for output in outputs:
         old_net, _, result = output
-        points = [places[name][1:] for name, _ in old.loads.get(old_net, []) if name in places]
-        for name in cone_leaves(result.value):
-            net = name[5:] if name.startswith("$old:") else name
-            points += pin_places(net)[:1]
-        home = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-        nearest = {master: sorted(abs(x - home[0]) + abs(y - home[1])
-                                  for name, _, x, y in spares[master] if name not in taken)
-                   for master in arguments.spare_masters}
-
         def price(master, uses):
-            if not nearest[master]:
-                return math.inf
-            return 1.0 + nearest[master][min(uses, len(nearest[master]) - 1)] / arguments.price_step
+            return 1.0 + 1.5 * uses
 
         best = None
         for attempt in range(40):
@@ -669,7 +648,7 @@ def cone_nets(library, new, net):
     return seen
 
 
-def term(library, new, old, old_net, start, old_signal, new_signal, cost, arguments):
+def term(library, new, old, old_net, start, old_signal, new_signal, cost, weak, arguments):
     """The term's literals, each exact on a diagram of the old and the new next state."""
     old_value, new_value = old_signal[old_net], new_signal[start]
     diagram = Diagram()
@@ -694,12 +673,15 @@ def term(library, new, old, old_net, start, old_signal, new_signal, cost, argume
         if (target & function).node == 0 and function.node != 0:
             candidates.append((~function, net, False))
 
-    # the cheapest literals first: a term of nets that the layout has beats one wide copied cone
-    for limit in range(arguments.term_cost + 1):
-        literals = [item for item in candidates if cost(item[1]) <= limit]
-        found = greedy_term(diagram, literals, target, allowed, cost, arguments)
-        if found is not None:
-            return kind, [(net, positive) for _, net, positive in found]
+    # The cheapest literals first: a term of nets that the layout has beats one wide copied cone.
+    # Nets of a weak driver come last, since a spare is often a tile away and the branch to it
+    # breaks the slew limit there (0.80 ns on the branch of a nand3_1 to a spare 250 um away).
+    for strong_only in (True, False):
+        for limit in range(arguments.term_cost + 1):
+            literals = [item for item in candidates if cost(item[1]) <= limit and not (strong_only and weak(item[1]))]
+            found = greedy_term(diagram, literals, target, allowed, cost, arguments)
+            if found is not None:
+                return kind, [(net, positive) for _, net, positive in found]
     return None
 
 

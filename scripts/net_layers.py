@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Routing layers of each touched net in a routed DEF, the nets that keep to the lower layers, and
-the nets on the lower layers alone whose wires pass over a taken spare."""
+the nets on the lower layers alone whose wires pass over a taken spare or across the way of a new
+branch."""
 
 import argparse
 import re
@@ -98,6 +99,41 @@ def crosses(block, windows):
     return False
 
 
+def component_places(def_file):
+    text = Path(def_file).read_text()
+    return {name.replace("\\", ""): (int(x), int(y)) for name, x, y in
+            re.findall(r"^\s*- (\S+) \S+ \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.M)}
+
+
+def plan_items(path, variable):
+    text = Path(path).read_text()
+    found = re.search(r"^set %s \{(.*)\}\s*$" % variable, text, re.M)
+    if found is None:
+        raise SystemExit(f"net_layers: {path} sets no {variable}")
+    return [re.findall(r"\{([^{}]*)\}", item) for item in re.findall(r"\{((?:\{[^{}]*\}\s*)+)\}", found.group(1))]
+
+
+def corridors(plan, sections, places, margin_units):
+    """Boxes between each pin that the patch connects and the nearest wire or pin of its net."""
+    points = {}
+    for name, pin, net in plan_items(plan, "metal_pins"):
+        points.setdefault(net, []).append(places[name])
+    for name, pin, net in plan_items(plan, "metal_moved"):
+        points.setdefault(net, []).append(places[name])
+    boxes = []
+    for net, found in points.items():
+        block = sections.get(net) or sections.get(net.replace("[", "\\[").replace("]", "\\]"))
+        wire = [((x0 + x1) // 2, (y0 + y1) // 2) for x0, y0, x1, y1 in shapes(block)] if block else []
+        for x, y in found:
+            targets = wire or [point for point in found if point != (x, y)]
+            if not targets:
+                continue
+            tx, ty = min(targets, key=lambda point: abs(point[0] - x) + abs(point[1] - y))
+            boxes.append((min(x, tx) - margin_units, min(y, ty) - margin_units,
+                          max(x, tx) + margin_units, max(y, ty) + margin_units))
+    return boxes
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True)
@@ -108,6 +144,9 @@ def main():
                         help="written: metal_low_nets, the touched nets on --low alone, and metal_movable_nets")
     parser.add_argument("--lef", nargs="+", required=True, help="cell views, for the spares' outlines")
     parser.add_argument("--margin", type=float, default=1.0, help="microns around a taken spare")
+    parser.add_argument("--plan", help="the patch plan: nets on --low alone across the boxes between each "
+                        "new pin and its net may make way too")
+    parser.add_argument("--corridor", type=float, default=2.0, help="microns around those boxes")
     arguments = parser.parse_args()
 
     text = Path(arguments.nets).read_text()
@@ -135,6 +174,10 @@ def main():
         raise SystemExit(f"net_layers: {arguments.nets} sets no metal_spares")
     spares = [braced or bare for braced, bare in re.findall(r"\{([^{}]*)\}|(\S+)", spares.group(1))]
     windows = spare_windows(arguments.def_file, spares, cell_sizes(arguments.lef), arguments.margin)
+    if arguments.plan:
+        units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", Path(arguments.def_file).read_text()).group(1))
+        windows += corridors(arguments.plan, sections, component_places(arguments.def_file),
+                             int(arguments.corridor * units))
     touched = {name.replace("[", "\\[").replace("]", "\\]") for name in names} | set(names)
     movable = []
     for name, block in sections.items():

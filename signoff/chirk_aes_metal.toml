@@ -12,8 +12,8 @@ gds = "build/metal/layout/6_final.gds"
 [frozen]
 start = "build/eco/layout/6_final.def"
 keep = ["pins", "pin_order", "outline", "base_layers"]
-layers = ["TopVia2", "TopMetal2"]
-reason = "a metal-only ECO on release 1.1's final database: the patch re-wires spare gates that 1.1 placed, and no cell is added, removed, moved or resized. The branches to the spares reach Metal5 and TopMetal1 through Via4 and TopVia1 in the trial (the long alarm cause and clear nets already run on Metal5, and the lower layers are full with every other net fixed), so only TopVia2 and TopMetal2 stay frozen as layers"
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only ECO on release 1.1's final database: the patch re-wires spare gates that 1.1 placed, no cell is added, removed, moved or resized, and the route is held to Metal4, so Via4 and every layer above it stay as in 1.1"
 
 [[goal]]
 figure = "cells_added"
