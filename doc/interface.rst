@@ -6,8 +6,9 @@ has expanded. Data, keys and results never appear unmasked at the ports. This ch
 seen at the ports and registers, and it is the reference for the testbench.
 
 The chapter describes release 1.0. Release 1.1 adds one register, ALARM_CAUSE, reads version 2 in
-ID and holds the alarm in three flip-flops; the section `Release 1.1`_ gives these changes, and
-every other statement holds for both releases.
+ID and holds the alarm in three flip-flops; the section `Release 1.1`_ gives these changes. Release
+1.2 lets ALARM_CLEAR take effect only while ALARM_CAUSE is 0 and reads version 3 in ID (section
+`Release 1.2`_). Every other statement holds for all three releases.
 
 Encoding
 --------
@@ -487,6 +488,51 @@ copy takes the majority back at every ``core_clk`` edge (a new fault sets all th
 clears all three), so an upset of one copy neither raises nor clears ``alarm`` and is gone after the
 next edge. An alarm therefore always has a cause, unless two copies are upset in the same cycle. ALARM_CAUSE holds no share and no key material, and has one copy: an upset
 in it changes only the report.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 keeps ``alarm`` raised until every logged cause has been acknowledged. A write of 1 to
+bit 0 of ALARM_CLEAR clears ``alarm`` only when ALARM_CAUSE is 0 in the core cycle of the access.
+Otherwise the write is acknowledged and changes nothing. ALARM_CAUSE, STATUS, FAULT_COUNT,
+``dout_fault``, the schedule, the latency, the ports and every other register behave as in release
+1.1.
+
+.. list-table:: Registers changed in release 1.2
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x00
+     - ID
+     - RO
+     - 0xC4AE03nn
+     - bits 7 to 0 give LANES, bits 15 to 8 the version (3)
+   * - 0x0C
+     - ALARM_CLEAR
+     - WO
+     - 0
+     - bit 0 written as 1 clears ``alarm`` when ALARM_CAUSE is 0 in the cycle of the access
+
+A cause that fires in the cycle of the clear sets ``alarm`` and its bit as in release 1.1, since a
+new fault wins over a clear in every copy. An alarm without a cause (two copies upset in one cycle)
+clears as in release 1.1.
+
+A handler acknowledges an alarm in this order:
+
+#. read FAULT_COUNT and ALARM_CAUSE,
+#. write the value read back to ALARM_CAUSE,
+#. read FAULT_COUNT again, and start over from step 1 if it moved,
+#. write 1 to ALARM_CLEAR and read STATUS to see that the alarm has dropped.
+
+A second event of a cause whose bit is already set merges with the first, as in any sticky status
+bit, and only FAULT_COUNT shows it. The compare in step 3 catches such an event between the read and
+the write-back, until FAULT_COUNT saturates at 0xFFFF. ALARM_CAUSE has one copy, so an upset that
+clears the only set bit lets a later ALARM_CLEAR drop ``alarm`` with nothing logged. This needs an
+upset and a write to 0x0C, and it is a limit of release 1.2 beside the two-copy upset of the alarm.
 
 Resets
 ------

@@ -382,6 +382,11 @@ copies, each written with the new faults or the copies' majority, and the majori
 and the STATUS bit, so that an upset of one copy can neither raise an alarm without a cause nor hide
 one. Release 1.0 has none of this.
 
+Release 1.2 gates the clear term of the three alarm copies with ALARM_CAUSE: a write of ALARM_CLEAR
+releases the alarm only in a cycle in which all six cause bits are 0, and a new fault in that cycle
+still sets every copy. The version field of ID reads 3. Release 1.2 is made as a metal-only change
+of release 1.1's layout, from the spare gates that release 1.1 placed (doc/integration.rst).
+
 Clocking
 --------
 

@@ -150,7 +150,7 @@ METAL_MATCH_INPUTS = $(ECO_FINAL).v $(ECO_FINAL).def $(METAL_SYNTH_NETLIST) $(CE
                      scripts/metal_match.py scripts/eco_match.py scripts/netlist_cones.py scripts/verilog_netlist.py
 METAL_MATCH_COMMAND = $(PYTHON) scripts/metal_match.py --old $(ECO_FINAL).v --new $(METAL_SYNTH_NETLIST) \
   --def $(ECO_FINAL).def --liberty $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) --spare-masters $(METAL_SPARE_MASTERS) \
-  --strong-masters $(METAL_STRONG_MASTERS) --repair-masters sg13g2_inv_2 sg13g2_buf_2 --long-net 250 --jobs 4 \
+  --strong-masters $(METAL_STRONG_MASTERS) --repair-masters sg13g2_inv_2 sg13g2_buf_2 --long-net 250 --radius 400 --jobs 4 \
   --tcl $(METAL_LAYOUT)/patch_plan.tcl --report $(METAL_LAYOUT)/reports/patch_match.txt
 METAL_PNR = LAYOUT_DIR=$(METAL_LAYOUT) METAL_START=$(abspath $(ECO_LAYOUT))/6_final.odb $(PNR_RUN)
 METAL_FLOW_SCRIPTS = flow/config.tcl flow/reports.tcl tools/metal_route.tcl

@@ -194,11 +194,61 @@ puts "route: $fixed_paths paths of the touched nets are fixed, $cut_paths reach 
 hold_net_layers Metal2-Metal4 [concat $metal_touched $metal_movable_nets]
 step_done fix_nets
 
-set bottom_layer [lindex [split $signal_layers -] 0]
-file delete $layout_dir/reports/route_drc.rpt
-detailed_route -output_drc $layout_dir/reports/route_drc.rpt -droute_end_iter $route_end_iteration \
-  -bottom_routing_layer $bottom_layer -top_routing_layer Metal4 {*}$metal_route_options -verbose 1
+# A fixed neighbour that the branches still meet (a short or spacing fault left by the route) is
+# freed for another route if it is no clock net and has no wire above Metal4, up to three times.
+proc upper_wire {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  foreach item [decode_wire $wire] {
+    set kind [lindex $item 0]
+    if {$kind in {path junction short virtual} && [[lindex $item end] getName] in {Metal5 TopMetal1 TopMetal2}} {
+      return 1
+    }
+    if {$kind in {via tech_via} && [[[lindex $item 1] getTopLayer] getName] in {Metal5 TopMetal1 TopMetal2}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set fixed_types [dict create]
 foreach item $fixed {
+  lassign $item net type
+  dict set fixed_types [$net getName] [list $net $type]
+}
+set bottom_layer [lindex [split $signal_layers -] 0]
+for {set pass 1} {$pass <= 4} {incr pass} {
+  file delete $layout_dir/reports/route_drc.rpt
+  detailed_route -output_drc $layout_dir/reports/route_drc.rpt -droute_end_iter $route_end_iteration \
+    -bottom_routing_layer $bottom_layer -top_routing_layer Metal4 {*}$metal_route_options -verbose 1
+  set left [report_entries $layout_dir/reports/route_drc.rpt]
+  puts "route: pass $pass leaves $left violations"
+  if {$left == 0 || $pass == 4} {
+    break
+  }
+  set channel [open $layout_dir/reports/route_drc.rpt]
+  set freed {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    if {[dict exists $fixed_types $name] && [lsearch -exact $freed $name] < 0} {
+      lassign [dict get $fixed_types $name] net type
+      if {[$net getSigType] ne "CLOCK" && ![upper_wire $net]} {
+        $net setWireType $type
+        dict unset fixed_types $name
+        lappend freed $name
+      }
+    }
+  }
+  close $channel
+  if {$freed eq ""} {
+    break
+  }
+  hold_net_layers Metal2-Metal4 $freed
+  lappend metal_movable_nets {*}$freed
+  puts "route: pass $pass frees [llength $freed] fixed nets that the branches meet"
+}
+dict for {name item} $fixed_types {
   lassign $item net type
   $net setWireType $type
 }

@@ -243,6 +243,8 @@ def main():
     parser.add_argument("--repair-masters", nargs="+", default=[],
                         help="spare masters left for repair, used only where no other gate serves")
     parser.add_argument("--long-net", type=float, default=250.0, help="microns that a weak master may drive")
+    parser.add_argument("--radius", type=float, default=400.0,
+                        help="microns from a patched register within which its patch takes spares first")
     parser.add_argument("--term-cost", type=int, default=4)
     parser.add_argument("--term-size", type=int, default=8)
     parser.add_argument("--seed", type=int, default=1)
@@ -442,51 +444,61 @@ def main():
     weak = [master for master in arguments.spare_masters if master not in arguments.strong_masters]
 
     # Each cluster holds one spare of each master, so a master that serves twice takes a spare in
-    # another cluster. A gate's price rises by half again with each earlier use of its master, the
-    # prices follow the uses until the mapping settles, and the mapping with the least distance to
-    # its pins is kept. A weak master whose net runs long is then barred from that node. Each data
-    # net's patch is mapped and placed in turn.
+    # another cluster. Each data net's patch, the smallest first, is mapped onto the spares within a radius of its
+    # register, the radius growing by a cluster's pitch until the patch fits: a gate's price rises
+    # by half again with each earlier use of its master, and a master with no spare left within the
+    # radius is not used. The prices follow the uses until the mapping settles, and the mapping
+    # with the least distance to its pins is kept. A weak master whose net runs long is then barred
+    # from that node.
     taken = set()
     cover, assignment, lengths = [], {}, {}
-    for output in outputs:
+    for output in sorted(outputs, key=lambda item: (len(item[1]), item[0])):
         old_net, _, result = output
-        def price(master, uses):
-            return 1.0 + 1.5 * uses
-
+        loads = [places[name][1:] for name, _ in old.loads.get(old_net, []) if name in places]
+        centre = (sum(x for x, _ in loads) / len(loads), sum(y for _, y in loads) / len(loads))
         best = None
-        for attempt in range(40):
-            prices = {master: price(master, 0) for master in arguments.spare_masters}
-            tried = []
-            for _ in range(12):
-                mapper = Mapper(graph, gates, forbidden, prices)
-                part = build_cover(mapper, graph, [output])
-                if part is None:
+        for radius in range(int(arguments.radius), 4000, 100):
+            local = {master: [spare for spare in spares[master] if spare[0] not in taken
+                              and abs(spare[2] - centre[0]) + abs(spare[3] - centre[1]) <= radius]
+                     for master in arguments.spare_masters}
+
+            def price(master, uses):
+                return math.inf if uses >= len(local[master]) else 1.0 + 1.5 * uses
+
+            barred = set(forbidden)
+            for attempt in range(40):
+                prices = {master: price(master, 0) for master in arguments.spare_masters}
+                tried = []
+                for _ in range(12):
+                    mapper = Mapper(graph, gates, barred, prices)
+                    part = build_cover(mapper, graph, [output])
+                    if part is None:
+                        break
+                    uses = defaultdict(int)
+                    for gate in part:
+                        uses[gate["master"]] += 1
+                    if all(uses[master] <= len(local[master]) for master in uses):
+                        part_assignment, part_lengths = assign(part, local, places, pin_places, old, taken)
+                        total = sum(gate["distance"] for gate in part)
+                        tried.append((total, len(tried), part, part_assignment, part_lengths))
+                    updated = {master: price(master, max(0, uses[master] - 1)) for master in prices}
+                    if updated == prices:
+                        break
+                    prices = updated
+                if not tried:
                     break
-                part_assignment, part_lengths = assign(part, spares, places, pin_places, old, taken)
-                total = sum(gate["distance"] for gate in part)
-                tried.append((total, len(tried), part, part_assignment, part_lengths))
-                uses = defaultdict(int)
-                for gate in part:
-                    uses[gate["master"]] += 1
-                updated = {master: price(master, max(0, uses[master] - 1)) for master in prices}
-                if updated == prices:
+                _, _, part, part_assignment, part_lengths = min(tried, key=lambda item: item[:2])
+                too_long = [index for index, length in part_lengths.items()
+                            if part[index]["master"] in weak and length > arguments.long_net]
+                if not too_long:
+                    best = (part, part_assignment, part_lengths)
                     break
-                prices = updated
-            if not tried:
-                if any(item[1] in arguments.repair_masters for item in forbidden):
-                    forbidden = {item for item in forbidden if item[1] not in arguments.repair_masters}
-                    continue
-                raise MatchError(f"the patch of {old_net} cannot be mapped onto the spare masters")
-            _, _, part, part_assignment, part_lengths = min(tried, key=lambda item: item[:2])
-            too_long = [index for index, length in part_lengths.items()
-                        if part[index]["master"] in weak and length > arguments.long_net]
-            if not too_long:
-                best = (part, part_assignment, part_lengths)
+                for index in too_long:
+                    barred.add((part[index]["key"], part[index]["master"]))
+            if best is not None:
                 break
-            for index in too_long:
-                forbidden.add((part[index]["key"], part[index]["master"]))
         if best is None:
-            raise MatchError(f"no mapping of the patch of {old_net} keeps the weak masters' nets short")
+            raise MatchError(f"the patch of {old_net} cannot be mapped onto the spares with short nets")
         part, part_assignment, part_lengths = best
         offset = len(cover)
         for gate in part:
