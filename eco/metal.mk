@@ -142,7 +142,10 @@ metal-base-selftest: $(ECO_FINAL).gds
 	$(LAYOUT_GDS_PYTHON) scripts/gds_layers.py selftest --gds $(ECO_FINAL).gds --def $(ECO_FINAL).def \
 	  --reference $(METAL_BASE_REFERENCE) --work $(METAL_DIR)/base_selftest
 
-# the changed registers against the 1.2 synthesis, mapped onto the spare masters
+# The changed registers against the 1.2 synthesis, mapped onto the spare masters. The cause nets
+# take branches only within 200 um of their flip-flops, which only cluster 3_1_0 offers, so the
+# rest of the patch spreads over clusters up to 800 um apart: with strong masters held to 400 um
+# no mapping fits (run 23).
 METAL_SPARE_MASTERS = sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_xor2_1 sg13g2_xnor2_1 \
                       sg13g2_a22oi_1 sg13g2_o21ai_1 sg13g2_mux2_2
 METAL_STRONG_MASTERS = sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_mux2_2
@@ -150,7 +153,7 @@ METAL_MATCH_INPUTS = $(ECO_FINAL).v $(ECO_FINAL).def $(METAL_SYNTH_NETLIST) $(CE
                      scripts/metal_match.py scripts/eco_match.py scripts/netlist_cones.py scripts/verilog_netlist.py
 METAL_MATCH_COMMAND = $(PYTHON) scripts/metal_match.py --old $(ECO_FINAL).v --new $(METAL_SYNTH_NETLIST) \
   --def $(ECO_FINAL).def --liberty $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) --spare-masters $(METAL_SPARE_MASTERS) \
-  --strong-masters $(METAL_STRONG_MASTERS) --repair-masters sg13g2_inv_2 sg13g2_buf_2 --long-net 250 --radius 400 --jobs 4 \
+  --strong-masters $(METAL_STRONG_MASTERS) --repair-masters sg13g2_inv_2 sg13g2_buf_2 --long-net 250 --strong-net 800 --branch 200 --radius 400 --jobs 4 \
   --tcl $(METAL_LAYOUT)/patch_plan.tcl --report $(METAL_LAYOUT)/reports/patch_match.txt
 METAL_PNR = LAYOUT_DIR=$(METAL_LAYOUT) METAL_START=$(abspath $(ECO_LAYOUT))/6_final.odb $(PNR_RUN)
 METAL_FLOW_SCRIPTS = flow/config.tcl flow/reports.tcl tools/metal_route.tcl

@@ -451,8 +451,8 @@ def rst_table(header, rows):
 
 def run_masks(args, names):
     changed, unchanged = mask_changes(args.old, args.new, names, args.jobs)
-    lines = [f"Layers of ``{Path(args.new).name}`` compared with ``{Path(args.old).name}``, shape by shape "
-             "on the flattened top cell.", ""]
+    new_name, old_name = (Path(*Path(path).parts[-3:]) for path in (args.new, args.old))
+    lines = [f"Layers of ``{new_name}`` compared with ``{old_name}``, shape by shape on the flattened top cell.", ""]
     if changed:
         rows = [(name, layer_text(key), only_old, only_new) for name, key, only_old, only_new in changed]
         lines.extend(rst_table(("layer", "layer/datatype", "only in old", "only in new"), rows))

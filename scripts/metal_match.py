@@ -26,6 +26,14 @@ from verilog_netlist import register_name  # noqa: E402
 CUT_SIZE = 4
 
 
+class AssignError(MatchError):
+    """No free spare of a gate's master lies near enough to the drivers of its loaded inputs."""
+
+    def __init__(self, index, text):
+        super().__init__(text)
+        self.index = index
+
+
 class Graph:
     """An and-inverter graph; a literal is twice a node's index, plus one where it is inverted."""
 
@@ -130,13 +138,20 @@ def depends_on_all(table, size):
 class Mapper:
     """Cut-based mapping of the graph's outputs onto the spare masters, fewest gates first."""
 
-    def __init__(self, graph, gates, forbidden, prices):
+    def __init__(self, graph, gates, forbidden, prices, loaded=(), loaded_prices=None):
         self.graph = graph
         self.gates = gates
         self.forbidden = forbidden
         self.prices = prices
+        self.loaded = set(loaded)
+        self.loaded_prices = loaded_prices or {}
         self.cuts = {}
         self.best = {}
+
+    def price(self, master, cut):
+        if any(self.graph.nodes[leaf][0] == "leaf" and self.graph.nodes[leaf][1] in self.loaded for leaf in cut):
+            return self.prices[master] + self.loaded_prices.get(master, 0.0)
+        return self.prices[master]
 
     def node_cuts(self, node):
         if node in self.cuts:
@@ -185,19 +200,26 @@ class Mapper:
                 self.best[key] = (0, ("leaf",))
                 return 0
         else:
+            # each leaf of a cut may enter in either phase, the other phase coming from its own cover
             for cut in self.node_cuts(node):
                 if cut == (node,):
                     continue
                 table = self.table(node, cut)
                 if phase:
                     table ^= width_mask(len(cut))
-                found = self.allowed(key, (len(cut), table))
-                if found is None:
-                    continue
-                total = self.prices[found[0]] + sum(self.cost(leaf, 0) for leaf in cut)
-                options.append((total, ("gate", found, cut)))
+                for flips in range(1 << len(cut)):
+                    flipped = 0
+                    for row in range(1 << len(cut)):
+                        if table >> (row ^ flips) & 1:
+                            flipped |= 1 << row
+                    found = self.allowed(key, (len(cut), flipped))
+                    if found is None:
+                        continue
+                    total = self.price(found[0], cut) + sum(self.cost(leaf, flips >> index & 1)
+                                                        for index, leaf in enumerate(cut))
+                    options.append((total, ("gate", found, cut, flips)))
         if options:
-            self.best[key] = min(options, key=lambda item: (item[0], item[1][1][0]))
+            self.best[key] = min(options, key=lambda item: (item[0], item[1][1][0], item[1][3]))
         inverse = self.best.get((node, phase ^ 1))
         if inverse is None:
             self.cost(node, phase ^ 1)
@@ -211,6 +233,27 @@ class Mapper:
     def allowed(self, key, table):
         options = [found for found in self.gates.match.get(table, []) if (key, found[0]) not in self.forbidden]
         return min(options, key=lambda found: (self.prices[found[0]], found[2]), default=None)
+
+
+def read_def_wire_lengths(path):
+    """Routed wire of each net, in microns, from the segments of its paths."""
+    text = Path(path).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    start = text.index("\nNETS ")
+    lengths = {}
+    for block in text[start:text.index("END NETS", start)].split("\n    - ")[1:]:
+        total = 0
+        for line in block.splitlines():
+            if "RECT" in line:
+                continue
+            points = re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", line)
+            if len(points) == 2:
+                (x0, y0), (x1, y1) = points
+                x1 = x0 if x1 == "*" else x1
+                y1 = y0 if y1 == "*" else y1
+                total += abs(int(x1) - int(x0)) + abs(int(y1) - int(y0))
+        lengths[block.split()[0].replace("\\", "")] = total / units
+    return lengths
 
 
 def read_def_places(path):
@@ -243,6 +286,10 @@ def main():
     parser.add_argument("--repair-masters", nargs="+", default=[],
                         help="spare masters left for repair, used only where no other gate serves")
     parser.add_argument("--long-net", type=float, default=250.0, help="microns that a weak master may drive")
+    parser.add_argument("--strong-net", type=float, default=400.0, help="microns that a strong master may drive")
+    parser.add_argument("--loaded-net", type=float, default=400.0,
+                        help="microns of wire above which an old net takes branches only near its driver")
+    parser.add_argument("--branch", type=float, default=200.0, help="microns from such a driver to a spare")
     parser.add_argument("--radius", type=float, default=400.0,
                         help="microns from a patched register within which its patch takes spares first")
     parser.add_argument("--term-cost", type=int, default=4)
@@ -415,6 +462,9 @@ def main():
         product = constant(graph, 1)
         for net, positive in literals:
             product = product & (literal(net) if positive else ~literal(net))
+        product, dropped = drop_leaves(graph, product, library, new, old, old_net, registers[0], kind)
+        if dropped:
+            report.append(f"  {registers[0]}: the term needs none of {', '.join(dropped)}, which are held constant")
         previous = graph.leaf(f"$old:{old_net}")
         result = previous | product if kind == "or" else previous & ~product
         outputs.append((old_net, registers, result))
@@ -433,6 +483,16 @@ def main():
             if name != "port" and name in places:
                 found.append(places[name][1:])
         return found
+
+    # Nets with much wire already slow down with every branch, so a spare joins such a net only
+    # near its driver (the cause flip-flops' nets, which run to the register port, broke the slew
+    # limit with branches to spares 500 um away).
+    wire_lengths = read_def_wire_lengths(arguments.def_file)
+    anchors = {}
+    for net, length in wire_lengths.items():
+        driver = old.driver.get(net)
+        if length > arguments.loaded_net and driver and driver[0] != "port" and driver[0] in places:
+            anchors[net] = places[driver[0]][1:]
 
     gates = Gates(library, arguments.spare_masters)
     forbidden = set()
@@ -465,12 +525,21 @@ def main():
             def price(master, uses):
                 return math.inf if uses >= len(local[master]) else 1.0 + 1.5 * uses
 
+            # A master that gates on loaded nets take more often than the spares near those nets'
+            # drivers allow costs more on them, until they fit.
+            loaded = [name for name in graph.leaves if name in anchors]
+            near = {master: len({spare[0] for spare in local[master]
+                                 if any(abs(spare[2] - x) + abs(spare[3] - y) <= arguments.branch
+                                        for x, y in anchors.values())})
+                    for master in arguments.spare_masters}
+            loaded_prices = {master: 0.0 for master in arguments.spare_masters}
             barred = set(forbidden)
-            for attempt in range(40):
+            for attempt in range(60):
                 prices = {master: price(master, 0) for master in arguments.spare_masters}
                 tried = []
+                blocked = False
                 for _ in range(12):
-                    mapper = Mapper(graph, gates, barred, prices)
+                    mapper = Mapper(graph, gates, barred, prices, loaded, loaded_prices)
                     part = build_cover(mapper, graph, [output])
                     if part is None:
                         break
@@ -478,7 +547,20 @@ def main():
                     for gate in part:
                         uses[gate["master"]] += 1
                     if all(uses[master] <= len(local[master]) for master in uses):
-                        part_assignment, part_lengths = assign(part, local, places, pin_places, old, taken)
+                        try:
+                            part_assignment, part_lengths = assign(part, local, places, pin_places, old, taken,
+                                                                   anchors, arguments.branch)
+                        except AssignError as error:
+                            master = part[error.index]["master"]
+                            loaded_uses = sum(1 for gate in part if gate["master"] == master and any(
+                                source is not None and source[0] == "leaf" and source[1] in anchors
+                                for source in gate["inputs"].values()))
+                            if loaded_uses > near[master] or loaded_prices[master] < 8:
+                                loaded_prices[master] += 2.0
+                            else:
+                                barred.add((part[error.index]["key"], master))
+                            blocked = True
+                            break
                         total = sum(gate["distance"] for gate in part)
                         tried.append((total, len(tried), part, part_assignment, part_lengths))
                     updated = {master: price(master, max(0, uses[master] - 1)) for master in prices}
@@ -486,10 +568,12 @@ def main():
                         break
                     prices = updated
                 if not tried:
+                    if blocked:
+                        continue
                     break
                 _, _, part, part_assignment, part_lengths = min(tried, key=lambda item: item[:2])
                 too_long = [index for index, length in part_lengths.items()
-                            if part[index]["master"] in weak and length > arguments.long_net]
+                            if length > (arguments.long_net if part[index]["master"] in weak else arguments.strong_net)]
                 if not too_long:
                     best = (part, part_assignment, part_lengths)
                     break
@@ -578,6 +662,78 @@ def main():
     report.append(f"cells: {len(cover)} spares taken, 0 added, 0 removed")
     Path(arguments.report).write_text("\n".join(report) + "\n")
     print("\n".join(report))
+
+
+def drop_leaves(graph, product, library, new, old, old_net, register, kind):
+    """The term with each leaf held at 0 or 1 where it stays between the change and the new next
+    state, so that a copied cone loses inputs that the change does not need."""
+    name = new.registers[register]
+    start = new.instances[name][1][data_pin(new.cell(name), name)]
+    diagram = Diagram()
+    order = key_order(library, new, old, start, old_net)
+    old_memo = {}
+    old_function = exact(old, old_net, diagram, old_memo, order)
+    new_function = exact(new, start, diagram, {}, order)
+    if kind == "or":
+        target, allowed = new_function & ~old_function, new_function
+    else:
+        target, allowed = old_function & ~new_function, ~new_function
+
+    def evaluate(value, held, memo):
+        if value in memo:
+            return memo[value]
+        node = graph.nodes[value >> 1] if value >> 1 else None
+        if node is None:
+            result = Function(diagram, 0)
+        elif node[0] == "leaf":
+            result = Function(diagram, held[node[1]]) if node[1] in held else \
+                exact(old, node[1], diagram, old_memo, order)
+        else:
+            result = evaluate(node[1], held, memo) & evaluate(node[2], held, memo)
+        result = ~result if value & 1 else result
+        memo[value] = result
+        return result
+
+    def leaves(value, seen):
+        node = graph.nodes[value >> 1] if value >> 1 else None
+        if node is None or value >> 1 in seen:
+            return []
+        seen.add(value >> 1)
+        if node[0] == "leaf":
+            return [node[1]]
+        return leaves(node[1], seen) + leaves(node[2], seen)
+
+    held = {}
+    for leaf in sorted(set(leaves(product.value, set()))):
+        for level in (0, 1):
+            trial = dict(held, **{leaf: level})
+            function = evaluate(product.value, trial, {})
+            if (target & ~function).node == 0 and (function & ~allowed).node == 0:
+                held = trial
+                break
+    if not held:
+        return product, []
+
+    def rebuild(value, memo):
+        if value in memo:
+            return memo[value]
+        node = graph.nodes[value >> 1] if value >> 1 else None
+        if node is None:
+            result = value & 1
+        elif node[0] == "leaf":
+            result = (1 if held[node[1]] else 0) if node[1] in held else value & ~1
+            result ^= value & 1
+            memo[value] = result
+            return result
+        else:
+            result = graph.conjunction(rebuild(node[1], memo), rebuild(node[2], memo)) ^ (value & 1)
+        memo[value] = result
+        return result
+
+    rebuilt = Literal(graph, rebuild(product.value, {}))
+    if (target & ~evaluate(rebuilt.value, {}, {})).node != 0 or (evaluate(rebuilt.value, {}, {}) & ~allowed).node != 0:
+        raise MatchError(f"the term of {register} is not exact once leaves are held")
+    return rebuilt, sorted(held)
 
 
 def changed_registers(library, old, new, old_signal, new_signal, reaches_unmatched, jobs):
@@ -739,9 +895,9 @@ def build_cover(mapper, graph, outputs):
                           "inputs": {pin: (source if index == 0 else None) for pin, index in inverter[1].items()}})
             made[key] = ("gate", len(cover) - 1)
             return made[key]
-        _, found, cut = choice
+        _, found, cut, flips = choice
         master, assignment, _, pin = found
-        sources = [make(leaf, 0) for leaf in cut]
+        sources = [make(leaf, flips >> index & 1) for index, leaf in enumerate(cut)]
         cover.append({"master": master, "pin": pin, "key": key, "output": None,
                       "inputs": {input_pin: (sources[index] if index >= 0 else None)
                                  for input_pin, index in assignment.items()}})
@@ -761,7 +917,7 @@ def build_cover(mapper, graph, outputs):
     return cover
 
 
-def assign(cover, spares, places, pin_places, old, already):
+def assign(cover, spares, places, pin_places, old, already, anchors=None, branch=math.inf):
     """Each gate takes the nearest free spare of its master: outputs first, then back to the leaves."""
     def load_places(net):
         return [places[name][1:] for name, _ in old.loads.get(net, []) if name in places]
@@ -798,23 +954,30 @@ def assign(cover, spares, places, pin_places, old, already):
                 found = points_of(source)
                 if found:
                     targets.append(found)
+        near = [anchors[source[1]] for source in gate["inputs"].values()
+                if source is not None and source[0] == "leaf" and source[1] in (anchors or {})]
         best = None
         for name, cluster, x, y in spares[gate["master"]]:
-            if name in taken:
+            if name in taken or any(abs(x - px) + abs(y - py) > branch for px, py in near):
                 continue
             total = sum(min(abs(x - px) + abs(y - py) for px, py in group) for group in targets if group)
             if best is None or (total, name) < best[:2]:
                 best = (total, name, x, y)
         if best is None:
-            raise MatchError(f"no free spare {gate['master']} is left")
+            raise AssignError(index, f"no free spare {gate['master']} is left near enough")
         assignment[index] = best[1]
         taken.add(best[1])
         fixed_points[index] = (best[2], best[3])
         gate["distance"] = best[0]
 
-    # outputs first, then back to the leaves; then each gate moves in turn to the free spare that
-    # is nearest to its placed neighbours, until no gate moves
-    for index in reversed(range(len(cover))):
+    # gates on loaded nets first, which have the fewest spares to choose from, then the outputs and
+    # back to the leaves; then each gate moves in turn to the free spare that is nearest to its
+    # placed neighbours, until no gate moves
+    def anchored(index):
+        return sum(1 for source in cover[index]["inputs"].values()
+                   if source is not None and source[0] == "leaf" and source[1] in (anchors or {}))
+
+    for index in sorted(reversed(range(len(cover))), key=lambda index: -anchored(index)):
         choose(index)
     for _ in range(10):
         before = dict(assignment)

@@ -120,12 +120,16 @@ def corridors(plan, sections, places, margin_units):
         points.setdefault(net, []).append(places[name])
     for name, pin, net in plan_items(plan, "metal_moved"):
         points.setdefault(net, []).append(places[name])
+    # A branch starts on the lower layers, near a pin of its net, since the upper wire stays fixed,
+    # so each box runs to the net's nearest pin in the start layout, or to the patch's other pins.
     boxes = []
     for net, found in points.items():
         block = sections.get(net) or sections.get(net.replace("[", "\\[").replace("]", "\\]"))
-        wire = [((x0 + x1) // 2, (y0 + y1) // 2) for x0, y0, x1, y1 in shapes(block)] if block else []
+        header = block.split("+")[0] if block else ""
+        pins = [places[name.replace("\\", "")] for name, _ in re.findall(r"\( (\S+) (\S+) \)", header)
+                if name.replace("\\", "") in places]
         for x, y in found:
-            targets = wire or [point for point in found if point != (x, y)]
+            targets = [point for point in pins if point != (x, y)] or [point for point in found if point != (x, y)]
             if not targets:
                 continue
             tx, ty = min(targets, key=lambda point: abs(point[0] - x) + abs(point[1] - y))

@@ -126,10 +126,12 @@ def classify(spares, pins, masters, tie_master, tie_pin):
                 net = pins[(name, foreign[0])]
                 raise DefError(f"{name}: input {foreign[0]} is on {net}, the tie net of another cluster")
             drives = sorted(pins[(name, pin)] for pin in outputs if (name, pin) in pins)
+            # a taken spare may keep inputs on its tie net as constant 0, as the patch maps them
             if len(tied) == len(inputs) and not drives:
                 state, reason = "free", ""
-            elif not tied and not floating and drives:
+            elif not floating and drives and len(tied) < len(inputs):
                 state, reason = "taken", ""
+                spare["tied"] = tied
             else:
                 state = "partial"
                 reason = ", ".join(filter(None, [
@@ -236,6 +238,8 @@ def main():
     for name in used:
         spare = spares[name]
         detail = f" ({spare['reason']})" if spare["reason"] else ""
+        if spare.get("tied"):
+            detail = f" (inputs {' '.join(spare['tied'])} tied low)"
         print(f"spare inventory: {name} {spare['state']}{detail}, drives {' '.join(spare['drives']) or 'nothing'}")
     print(f"spare inventory: {len(clusters)} clusters with {len(clusters)} tie cells, {total[1]} gates, "
           f"{total[2]} taken, {total[3]} free; tables in {args.out}")
