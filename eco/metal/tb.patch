@@ -1,3 +1,81 @@
+diff -ru a/tb/README.rst b/tb/README.rst
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -746,3 +746,74 @@
+ only tell them by their patterns. The second is a copy of the report in which one chain is a flop
+ longer and another a flop shorter. The self-test passes only when, for each input, the simulation
+ runs to its end and flags both chains.
++
++Release 1.2 cases
++-----------------
++
++In release 1.2 a write of 1 to bit 0 of ALARM_CLEAR clears ``alarm`` only when ALARM_CAUSE is 0 in
++the core cycle of the access. The main bench sees only the output check (bit 0) from the ports, so
++the other causes, causes timed against the clear and upsets of ALARM_CAUSE are run in the alarm
++cause bench.
++
++The main bench expects version 3 in ID and lets ``alarm`` fall only on an ALARM_CLEAR made with
++ALARM_CAUSE 0. In the ``fault`` run, ALARM_CLEAR with bit 0 logged leaves ``alarm``, STATUS,
++FAULT_COUNT and ALARM_CAUSE as they were, and the clear takes effect once the value read from
++ALARM_CAUSE has been written back. A second faulted block between the read of ALARM_CAUSE and the
++write-back merges into bit 0, and the handler's compare of FAULT_COUNT sees it and repeats once. The
++netlist bench expects version 3.
++
++.. list-table:: Alarm cause bench, release 1.2
++   :header-rows: 1
++
++   * - case
++     - check
++   * - each cause alone
++     - ALARM_CLEAR with the bit set leaves ``alarm``, STATUS ALARM, FAULT_COUNT and ALARM_CAUSE, and
++       clears after the read value is written back
++   * - several causes
++     - the same for two pairs and for all six bits, then partial write-backs one bit at a time, with
++       ALARM_CLEAR ignored while any bit is left
++   * - alarm copies
++     - an alarm with no cause, after two copies are upset, clears on ALARM_CLEAR
++   * - ALARM_CLEAR beside events
++     - with the alarm raised and no cause logged, the five copy causes fire one edge before the
++       clear's edge, at it or one after. Before or at it the alarm is kept and the bits are set, and
++       after it the alarm falls at the clear's edge and rises at the next.
++   * - handler sequence
++     - a second lane mismatch between the read and the write-back merges into bit 3 and moves
++       FAULT_COUNT by one. The handler repeats once, reads 0 and then clears the alarm.
++   * - listed limit
++     - with the key store bit alone set, an upset clears it, and a bare ALARM_CLEAR drops the alarm
++       with nothing logged. The case passes when the design does exactly this, and the log says that
++       it is the listed limit.
++
++In every cycle ``alarm`` may fall only during an ALARM_CLEAR and only from a cycle with every cause
++bit clear, except for deliberate upsets. Each case ends with a ``CASE`` line in the log.
++
++``make metal-sim-cause-selftest`` runs the alarm cause bench on release 1.1's RTL and on the 1.2 RTL
++with each patch of ``eco/metal/selftest`` applied. It passes only when the bench fails on every one.
++
++.. list-table::
++   :header-rows: 1
++
++   * - wrong RTL
++     - cases that failed
++   * - release 1.1
++     - ID, each cause alone, several causes, ALARM_CAUSE and ALARM_CLEAR beside events (one edge
++       before)
++   * - clear gated by bit 0 only
++     - each cause alone (bits 1 to 5), several causes, both beside-events cases
++   * - clear gate of inverted sense
++     - every case but resets
++   * - clear winning over a new fault
++     - ALARM_CLEAR beside events (same edge)
++   * - clear held until the write-back
++     - each cause alone, several causes, both beside-events cases
++   * - merged event not counted in FAULT_COUNT
++     - handler sequence
++
++The main bench fails on release 1.1, the inverted gate, the held clear and the uncounted merge. It
++cannot tell the bit 0 gate from the right one, since only bit 0 can be raised from the ports, and it
++has no ALARM_CLEAR timed beside a faulted block, so a clear that wins over a new fault passes it. The
++cause bench catches both. FAULT_COUNT saturation at 0xFFFF, the limit of the handler's compare, is
++not run.
 diff -ru a/tb/chirk_aes_tb.sv b/tb/chirk_aes_tb.sv
 --- a/tb/chirk_aes_tb.sv
 +++ b/tb/chirk_aes_tb.sv
