@@ -241,3 +241,73 @@ the alarm low and high. The sign-off's bench may not reach inside the design, an
 copies always agree, so a mutant of the vote is caught by the sign-off only where its proof decides
 it equivalent (mutant 111 of run 21 was). Two copies upset in the same cycle still raise an alarm
 with no cause, or clear one; the campaign injects one fault at a time and does not cover that.
+
+
+Release 1.2 (metal-only ECO)
+----------------------------
+
+The plan of the 1.2 ECO, which gates ALARM_CLEAR with ALARM_CAUSE by re-wiring 1.1's spare gates
+and changes only metal and via layers, was reviewed in the same way before it was carried out. Its
+five findings and their covers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M-1
+     - The cause nets, the clear strobe and the vote net are long 1.1 nets on Metal5. Routed again
+       on Metal1 to Metal4 they lose their Metal5 wire and Via4, and neighbours and clock trunks
+       move, so the frozen layers fail or more masks change.
+     - serious
+     - The touched nets keep their wires path by path (fixed where a net only gains pins, free only
+       at a pin that leaves), every other net is fixed except nets on Metal1 to Metal4 alone across
+       a branch's way, clock nets never, and the route is held to Metal4. The layers of each
+       touched net in 1.1 are read from its DEF first (``reports/metal_nets.rpt``).
+     - The sign-off of ``chirk_aes_metal`` with [frozen] base layers and layers Via4, Metal5,
+       TopVia1, TopMetal1, TopVia2 and TopMetal2 passes, and the mask list holds seven layers,
+       Metal1 to Metal4 and Via1 to Via3 (run 23). Of five trial routes before this method, four
+       changed Metal5 on 10 to 12 nets and one left 44 faults (run 23).
+   * - M-2
+     - Drive-1 spares cannot drive a tile's distance within the 0.75 ns transition limit.
+     - medium
+     - ``scripts/metal_match.py`` maps onto the spare masters with weak masters only on nets under
+       250 um (half perimeter), takes a term's literals from nets of stronger drivers first, and
+       keeps ``inv_2`` and ``buf_2`` out of the logic.
+     - The sign-off's electrical check, run 23, which still fails on one net and stands in
+       ``signoff/pending``: the spares' own nets meet the limit, but the branches load the old nets
+       that they join. A ``nand3_1`` net with a branch to a spare 250 um away reached 0.80 ns, cause
+       nets joined 300 to 500 um away 0.925 ns, and with the cause nets joined only within 200 um
+       of their flip-flops the net of cause bit 0 reaches 0.799 ns, because its branch is routed from
+       the net's far end.
+   * - M-3
+     - A second event of a set cause merges into its bit before the write-back, which then clears
+       it, and ALARM_CLEAR drops the alarm.
+     - medium
+     - The interface states the merge and a handler sequence that compares FAULT_COUNT before and
+       after the write-back, with its limit at saturation.
+     - Handler sequence cases of the alarm cause bench (a second lane mismatch in the window) and of
+       the patched main bench (a second faulted block), ``make metal-sim-cause`` and
+       ``metal-sim-rtl``. Saturation at 0xFFFF is not run.
+   * - M-4
+     - 1.2 is made and checked against a rebuilt 1.1, which can differ from the released one.
+     - medium
+     - The first 1.2 stage compares the rebuilt 1.1 with the checksum of run 22's DEF and a digest
+       of each base layer of its GDS (``eco/metal/base_1_1.txt``) and stops when they differ.
+     - ``make metal-base`` in every 1.2 build, and ``make metal-base-selftest``, which sees the
+       stage stop on a moved base shape, a moved cell and a changed DEF line (run 23).
+   * - M-5
+     - An upset that clears the only set bit of the single-copy ALARM_CAUSE lets a stray
+       ALARM_CLEAR drop the alarm with nothing logged, and no judgement measures it.
+     - medium
+     - The limit is listed beside the two-copy limit, and both campaigns add a judgement: at the
+       end of every run that raised ``alarm``, a bare ALARM_CLEAR must leave it raised, and a
+       clear after the write-back must drop it unless a cause is set again (a persisting fault).
+     - ``make metal-fault-campaign`` and ``metal-fault-campaign-netlist``; the judgement fails on
+       1.1's RTL and final netlist (``make metal-fault-clear-selftest`` and its netlist variant).
+       The listed limit itself is shown by the alarm cause bench's limit case. The campaigns do not
+       flip ALARM_CAUSE (its bits are data targets), so they cannot reach the limit.

@@ -343,7 +343,12 @@ Metal4 (Via1 to Via3). For the chip, three things change:
   ALARM_CLEAR, and compare FAULT_COUNT before and after the write-back.
 - The masks of the layers in the mask list below are made again. Every other mask of 1.1 is used
   as it is.
-- Spares taken by 1.2 are no longer free for a later change (inventory below).
+- Spares taken by 1.2 are no longer free for a later change (inventory below). Eleven of the 423
+  gates are taken, seven of them ``mux2_2``.
+
+Release 1.2 is not signed off: the sign-off's slew check fails on the net of cause bit 0 (0.799 ns
+against 0.75 ns, run 23, README). Its setup and hold slack are those of 1.1 (+0.233 and +0.086 ns),
+and its power and utilization are unchanged (165.0 mW, 62.37%).
 
 Pins, pin order, outline, supply grid, every cell and its place, and the layers from Via4 up are
 those of release 1.1 (the sign-off's frozen check with ``base_layers`` and those layers). ``make
