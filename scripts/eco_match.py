@@ -395,6 +395,83 @@ def exact(design, net, diagram, memo, order):
     return result
 
 
+def key_order(library, new, old, new_net, old_net):
+    """Sources ordered by their fanout in the two cones, so that selects come first."""
+    fanout = defaultdict(int)
+    for design, net in ((new, new_net), (old, old_net)):
+        seen, stack = set(), [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            driver = design.driver.get(current)
+            if driver is None or driver[0] == "port":
+                fanout[("port", current)] += len(design.loads.get(current, []))
+                continue
+            master, connections = design.instances[driver[0]]
+            cell = library.cells[master]
+            if cell.kind == "comb":
+                stack.extend(other for pin, other in connections.items() if cell.directions.get(pin) == "input")
+            elif cell.kind == "flop":
+                fanout[("reg", register_name(driver[0]))] += len(design.loads.get(current, []))
+            else:
+                fanout[(cell.kind, driver[0], driver[1])] += 1
+    ranked = {key: position for position, (key, _) in
+              enumerate(sorted(fanout.items(), key=lambda item: (-item[1], str(item[0]))))}
+    return lambda key: ranked.get(key, len(ranked) + hash(str(key)) % 1000003)
+
+
+def cone_nets(library, new, net):
+    seen, stack = set(), [net]
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        driver = new.driver.get(current)
+        if driver and driver[0] != "port":
+            master, connections = new.instances[driver[0]]
+            cell = library.cells[master]
+            if cell.kind == "comb":
+                stack.extend(other for pin, other in connections.items() if cell.directions.get(pin) == "input")
+    return seen
+
+
+def term_literals(library, new, start, diagram, memo, order, target, cost, term_cost):
+    """Nets of the new cone within the copy's cost whose value, or its complement, holds the change."""
+    literals = []
+    for net in cone_nets(library, new, start):
+        if cost(net) > term_cost:
+            continue
+        function = exact(new, net, diagram, memo, order)
+        if (target & ~function).node == 0 and function.node != 1:
+            literals.append((function, net, True))
+        if (target & function).node == 0 and function.node != 0:
+            literals.append((~function, net, False))
+    return literals
+
+
+def greedy_term(diagram, literals, target, allowed, cost, arguments):
+    chosen = []
+    product = Function(diagram, 1)
+    while (product & ~allowed).node != 0:
+        outside = diagram.fraction((product & ~allowed).node)
+
+        def left(item):
+            return diagram.fraction((product & item[0] & ~allowed).node)
+
+        best = min(literals, key=lambda item: (left(item), cost(item[1]), item[1]), default=None)
+        if best is None or left(best) >= outside or len(chosen) >= arguments.term_size:
+            return None
+        chosen.append(best)
+        product = product & best[0]
+    if (target & ~product).node != 0 or (product & ~allowed).node != 0:
+        raise MatchError("a term is not exact")
+    return chosen
+
+
+
 def check_majority(library, nand, oai):
     """The voter's two gates must make the majority of three for every input."""
     for a, b, c in ((a, b, c) for a in (0, 1) for b in (0, 1) for c in (0, 1)):
@@ -677,21 +754,6 @@ def main():
     # stays and the patch puts one gate in front of the register. The term is an AND of nets of
     # the new cone, or their complements, that the copy reaches within two cells, chosen greedily:
     # each keeps every bit of the change and drops the most bits that the term must not have.
-    def cone_nets(net):
-        seen, stack = set(), [net]
-        while stack:
-            current = stack.pop()
-            if current in seen:
-                continue
-            seen.add(current)
-            driver = new.driver.get(current)
-            if driver and driver[0] != "port":
-                master, connections = new.instances[driver[0]]
-                cell = library.cells[master]
-                if cell.kind == "comb":
-                    stack.extend(other for other_pin, other in connections.items()
-                                 if cell.directions.get(other_pin) == "input")
-        return seen
 
     def term(old_net, start):
         """The term's literals, each exact on a diagram of the old and the new next state."""
@@ -703,11 +765,10 @@ def main():
         else:
             return None
         diagram = Diagram()
-        order = key_order(start, old_net)
+        order = key_order(library, new, old, start, old_net)
         old_memo, new_memo = {}, {}
         old_function = exact(old, old_net, diagram, old_memo, order)
         new_function = exact(new, start, diagram, new_memo, order)
-        zero, one = Function(diagram, 0), Function(diagram, 1)
         if kind == "or":
             target, allowed = new_function & ~old_function, new_function
         else:
@@ -717,56 +778,12 @@ def main():
         if (old_function & ~new_function).node != 0 and kind == "or" \
                 or (new_function & ~old_function).node != 0 and kind == "and":
             return None
-        literals = []
-        for net in cone_nets(start):
-            if cost(net) > arguments.term_cost:
-                continue
-            function = exact(new, net, diagram, new_memo, order)
-            if (target & ~function).node == 0 and function.node != 1:
-                literals.append((function, net, True))
-            if (target & function).node == 0 and function.node != 0:
-                literals.append((~function, net, False))
-        chosen = []
-        product = one
-        while (product & ~allowed).node != 0:
-            outside = diagram.fraction((product & ~allowed).node)
-
-            def left(item):
-                return diagram.fraction((product & item[0] & ~allowed).node)
-
-            best = min(literals, key=lambda item: (left(item), cost(item[1]), item[1]), default=None)
-            if best is None or left(best) >= outside or len(chosen) >= arguments.term_size:
-                return None
-            chosen.append(best)
-            product = product & best[0]
-        if (target & ~product).node != 0 or (product & ~allowed).node != 0:
-            raise MatchError(f"the term for {start} is not exact")
+        literals = term_literals(library, new, start, diagram, new_memo, order, target, cost, arguments.term_cost)
+        chosen = greedy_term(diagram, literals, target, allowed, cost, arguments)
+        if chosen is None:
+            return None
         return kind, chosen
 
-    def key_order(*nets):
-        """Sources ordered by their fanout in the cones, so that selects come first."""
-        fanout = Counter()
-        for design, net in ((new, nets[0]), (old, nets[1])):
-            seen, stack = set(), [net]
-            while stack:
-                current = stack.pop()
-                if current in seen:
-                    continue
-                seen.add(current)
-                driver = design.driver.get(current)
-                if driver is None or driver[0] == "port":
-                    fanout[("port", current)] += len(design.loads.get(current, []))
-                    continue
-                master, connections = design.instances[driver[0]]
-                cell = library.cells[master]
-                if cell.kind == "comb":
-                    stack.extend(other for other_pin, other in connections.items()
-                                 if cell.directions.get(other_pin) == "input")
-                elif cell.kind == "flop":
-                    fanout[("reg", register_name(driver[0]))] += len(design.loads.get(current, []))
-        ranked = {key: position for position, (key, _) in
-                  enumerate(sorted(fanout.items(), key=lambda item: (-item[1], str(item[0]))))}
-        return lambda key: ranked.get(key, len(ranked) + hash(str(key)) % 1000003)
 
     def and_tree(nets):
         while len(nets) > 1:

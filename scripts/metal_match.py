@@ -20,7 +20,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from eco_match import (  # noqa: E402
-    ROUNDS, WIDTH, Design, Diagram, Function, Library, MatchError, data_pin, exact, odb_name, stimulus, tcl_list)
+    ROUNDS, WIDTH, Design, Diagram, Function, Library, MatchError, data_pin, exact, greedy_term, key_order, odb_name,
+    stimulus, tcl_list, term_literals)
 from verilog_netlist import register_name  # noqa: E402
 
 CUT_SIZE = 4
@@ -773,49 +774,6 @@ def prove_chunk(chunk):
     return found
 
 
-def key_order(library, new, old, new_net, old_net):
-    """Sources ordered by their fanout in the two cones, so that selects come first."""
-    fanout = defaultdict(int)
-    for design, net in ((new, new_net), (old, old_net)):
-        seen, stack = set(), [net]
-        while stack:
-            current = stack.pop()
-            if current in seen:
-                continue
-            seen.add(current)
-            driver = design.driver.get(current)
-            if driver is None or driver[0] == "port":
-                fanout[("port", current)] += len(design.loads.get(current, []))
-                continue
-            master, connections = design.instances[driver[0]]
-            cell = library.cells[master]
-            if cell.kind == "comb":
-                stack.extend(other for pin, other in connections.items() if cell.directions.get(pin) == "input")
-            elif cell.kind == "flop":
-                fanout[("reg", register_name(driver[0]))] += len(design.loads.get(current, []))
-            else:
-                fanout[(cell.kind, driver[0], driver[1])] += 1
-    ranked = {key: position for position, (key, _) in
-              enumerate(sorted(fanout.items(), key=lambda item: (-item[1], str(item[0]))))}
-    return lambda key: ranked.get(key, len(ranked) + hash(str(key)) % 1000003)
-
-
-def cone_nets(library, new, net):
-    seen, stack = set(), [net]
-    while stack:
-        current = stack.pop()
-        if current in seen:
-            continue
-        seen.add(current)
-        driver = new.driver.get(current)
-        if driver and driver[0] != "port":
-            master, connections = new.instances[driver[0]]
-            cell = library.cells[master]
-            if cell.kind == "comb":
-                stack.extend(other for pin, other in connections.items() if cell.directions.get(pin) == "input")
-    return seen
-
-
 def term(library, new, old, old_net, start, old_signal, new_signal, cost, weak, arguments):
     """The term's literals, each exact on a diagram of the old and the new next state."""
     old_value, new_value = old_signal[old_net], new_signal[start]
@@ -831,15 +789,7 @@ def term(library, new, old, old_net, start, old_signal, new_signal, cost, weak, 
     else:
         return None
     del old_value, new_value
-    candidates = []
-    for net in cone_nets(library, new, start):
-        if cost(net) > arguments.term_cost:
-            continue
-        function = exact(new, net, diagram, new_memo, order)
-        if (target & ~function).node == 0 and function.node != 1:
-            candidates.append((function, net, True))
-        if (target & function).node == 0 and function.node != 0:
-            candidates.append((~function, net, False))
+    candidates = term_literals(library, new, start, diagram, new_memo, order, target, cost, arguments.term_cost)
 
     # The cheapest literals first: a term of nets that the layout has beats one wide copied cone.
     # Nets of a weak driver come last, since a spare is often a tile away and the branch to it
@@ -851,25 +801,6 @@ def term(library, new, old, old_net, start, old_signal, new_signal, cost, weak, 
             if found is not None:
                 return kind, [(net, positive) for _, net, positive in found]
     return None
-
-
-def greedy_term(diagram, literals, target, allowed, cost, arguments):
-    chosen = []
-    product = Function(diagram, 1)
-    while (product & ~allowed).node != 0:
-        outside = diagram.fraction((product & ~allowed).node)
-
-        def left(item):
-            return diagram.fraction((product & item[0] & ~allowed).node)
-
-        best = min(literals, key=lambda item: (left(item), cost(item[1]), item[1]), default=None)
-        if best is None or left(best) >= outside or len(chosen) >= arguments.term_size:
-            return None
-        chosen.append(best)
-        product = product & best[0]
-    if (target & ~product).node != 0 or (product & ~allowed).node != 0:
-        raise MatchError("a term is not exact")
-    return chosen
 
 
 def build_cover(mapper, graph, outputs):
