@@ -143,9 +143,18 @@ The sign-off's electrical check failed on slew in three layouts, each from a dif
 In attempt 3 the branch of cause 0 to ``spare_3_1_0_nor2_2``, about 110 um from the flip-flop,
 starts at the net's far end near the register port and runs on Metal3 for about 600 um, which takes
 the net from 783 to 1,400 um of wire; the flip-flop's output then slews at 0.785 ns. With every
-other net fixed and the route held to Metal4 the router found no way in near the flip-flop. A
-route held to Metal5 instead left 55 shorts against fixed nets and was dropped. The miss stands in
-``signoff/pending`` with this figure.
+other net fixed and the route held to Metal4 the router found no way in near the flip-flop. Three
+more tries on this patch left the branch as it was or worse, and were dropped:
+
+- a route held to Metal5 left 55 shorts against fixed nets;
+- freeing the paths at each touched net's driver pin, and global-route guides before the detailed
+  route, gave the same branch (1,392 to 1,401 um of wire on cause 0);
+- joining the loaded nets within 200 um of their own wire on Metal1 to Metal4 (segments of 10 um
+  or more) put three cause taps near the register port, but the branches still grew by 400 to
+  620 um, and the worst slew rose to 0.811 ns on 10 pins.
+
+The miss stands in ``signoff/pending`` with the figure of attempt 3, whose layout this record
+describes.
 
 Sign-off
 --------
