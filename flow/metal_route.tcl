@@ -123,9 +123,7 @@ proc encode_wire {wire items types} {
     set kind [lindex $item 0]
     set arguments [lrange $item 1 end]
     switch $kind {
-      path {
-        $encoder newPath [lindex $arguments 0] [lindex $types [incr current]]
-      }
+      path -
       junction {
         $encoder newPath [lindex $arguments 0] [lindex $types [incr current]]
       }
@@ -135,9 +133,7 @@ proc encode_wire {wire items types} {
       virtual {
         $encoder newPathVirtualWire [lindex $arguments 0] [lindex $arguments 1] [lindex $types [incr current]]
       }
-      point {
-        $encoder addPoint {*}$arguments
-      }
+      point -
       point_ext {
         $encoder addPoint {*}$arguments
       }
@@ -201,12 +197,13 @@ proc upper_wire {net} {
   if {$wire eq "NULL"} {
     return 0
   }
+  set upper {Metal5 TopMetal1 TopMetal2}
   foreach item [decode_wire $wire] {
     set kind [lindex $item 0]
-    if {$kind in {path junction short virtual} && [[lindex $item end] getName] in {Metal5 TopMetal1 TopMetal2}} {
+    if {$kind in {path junction short virtual} && [[lindex $item end] getName] in $upper} {
       return 1
     }
-    if {$kind in {via tech_via} && [[[lindex $item 1] getTopLayer] getName] in {Metal5 TopMetal1 TopMetal2}} {
+    if {$kind in {via tech_via} && [[[lindex $item 1] getTopLayer] getName] in $upper} {
       return 1
     }
   }
@@ -245,7 +242,6 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     break
   }
   hold_net_layers Metal2-Metal4 $freed
-  lappend metal_movable_nets {*}$freed
   puts "route: pass $pass frees [llength $freed] fixed nets that the branches meet"
 }
 dict for {name item} $fixed_types {
