@@ -399,39 +399,32 @@ def key_order(library, new, old, new_net, old_net):
     """Sources ordered by their fanout in the two cones, so that selects come first."""
     fanout = defaultdict(int)
     for design, net in ((new, new_net), (old, old_net)):
-        seen, stack = set(), [net]
-        while stack:
-            current = stack.pop()
-            if current in seen:
-                continue
-            seen.add(current)
+        for current in cone_nets(library, design, net):
             driver = design.driver.get(current)
             if driver is None or driver[0] == "port":
                 fanout[("port", current)] += len(design.loads.get(current, []))
                 continue
-            master, connections = design.instances[driver[0]]
-            cell = library.cells[master]
-            if cell.kind == "comb":
-                stack.extend(other for pin, other in connections.items() if cell.directions.get(pin) == "input")
-            elif cell.kind == "flop":
+            kind = library.cells[design.instances[driver[0]][0]].kind
+            if kind == "flop":
                 fanout[("reg", register_name(driver[0]))] += len(design.loads.get(current, []))
-            else:
-                fanout[(cell.kind, driver[0], driver[1])] += 1
+            elif kind != "comb":
+                fanout[(kind, driver[0], driver[1])] += 1
     ranked = {key: position for position, (key, _) in
               enumerate(sorted(fanout.items(), key=lambda item: (-item[1], str(item[0]))))}
     return lambda key: ranked.get(key, len(ranked) + hash(str(key)) % 1000003)
 
 
-def cone_nets(library, new, net):
+def cone_nets(library, design, net):
+    """Nets of the combinational cone of a net, down to and with its sources."""
     seen, stack = set(), [net]
     while stack:
         current = stack.pop()
         if current in seen:
             continue
         seen.add(current)
-        driver = new.driver.get(current)
+        driver = design.driver.get(current)
         if driver and driver[0] != "port":
-            master, connections = new.instances[driver[0]]
+            master, connections = design.instances[driver[0]]
             cell = library.cells[master]
             if cell.kind == "comb":
                 stack.extend(other for pin, other in connections.items() if cell.directions.get(pin) == "input")
