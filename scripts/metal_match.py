@@ -22,7 +22,6 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from eco_match import (  # noqa: E402
     ROUNDS, WIDTH, Design, Diagram, Function, Library, MatchError, data_pin, exact, greedy_term, key_order, odb_name,
     stimulus, tcl_list, term_literals)
-from verilog_netlist import register_name  # noqa: E402
 
 CUT_SIZE = 4
 
@@ -436,22 +435,23 @@ def main():
         return costs[net]
 
     # a net that joins an old net driven by a cell of the lowest drive
-    def weak(net):
+    def weakly_driven(net):
         chosen, _ = equal_old_net(net)
         driver = old.driver.get(chosen) if chosen is not None else None
         return driver is not None and driver[0] != "port" and old.instances[driver[0]][0].endswith("_1")
 
     # each changed next state as the old one OR a term, or AND NOT a term
     patches = {}
+    bounds = {}
     for register in changed:
         name = new.registers[register]
         start = new.instances[name][1][data_pin(new.cell(name), name)]
         old_name = old.registers[register]
         old_net = old.instances[old_name][1][data_pin(old.cell(old_name), old_name)]
-        found = term(library, new, old, old_net, start, old_signal, new_signal, cost, weak, arguments)
+        found = term(library, new, old, old_net, start, cost, weakly_driven, arguments)
         if found is None:
             raise MatchError(f"the next state of {register} is neither the old one OR a term nor AND NOT a term")
-        kind, literals = found
+        kind, literals, bounds[register] = found
         key = (old_net, kind, tuple(sorted((net, positive) for net, positive in literals)))
         patches.setdefault(key, []).append(register)
         text = " & ".join(("" if positive else "~") + net for net, positive in literals)
@@ -463,7 +463,7 @@ def main():
         product = constant(graph, 1)
         for net, positive in literals:
             product = product & (literal(net) if positive else ~literal(net))
-        product, dropped = drop_leaves(graph, product, library, new, old, old_net, registers[0], kind)
+        product, dropped = drop_leaves(graph, product, old, registers[0], bounds[registers[0]])
         if dropped:
             report.append(f"  {registers[0]}: the term needs none of {', '.join(dropped)}, which are held constant")
         previous = graph.leaf(f"$old:{old_net}")
@@ -505,12 +505,13 @@ def main():
     weak = [master for master in arguments.spare_masters if master not in arguments.strong_masters]
 
     # Each cluster holds one spare of each master, so a master that serves twice takes a spare in
-    # another cluster. Each data net's patch, the smallest first, is mapped onto the spares within a radius of its
-    # register, the radius growing by a cluster's pitch until the patch fits: a gate's price rises
-    # by half again with each earlier use of its master, and a master with no spare left within the
-    # radius is not used. The prices follow the uses until the mapping settles, and the mapping
-    # with the least distance to its pins is kept. A weak master whose net runs long is then barred
-    # from that node.
+    # another cluster. Each data net's patch, the smallest first, is mapped onto the spares within a
+    # radius of its register, the radius growing by a cluster's pitch until the patch fits: a gate's
+    # price rises by half again with each earlier use of its master, and a master with no spare left
+    # within the radius is not used. The prices follow the uses until the mapping settles, and the
+    # mapping with the least distance to its pins is kept. A weak master whose net runs long is then
+    # barred from that node.
+    loaded = [name for name in graph.leaves if name in anchors]
     taken = set()
     cover, assignment, lengths = [], {}, {}
     for output in sorted(outputs, key=lambda item: (len(item[1]), item[0])):
@@ -528,7 +529,6 @@ def main():
 
             # A master that gates on loaded nets take more often than the spares near those nets'
             # drivers allow costs more on them, until they fit.
-            loaded = [name for name in graph.leaves if name in anchors]
             near = {master: len({spare[0] for spare in local[master]
                                  if any(abs(spare[2] - x) + abs(spare[3] - y) <= arguments.branch
                                         for x, y in anchors.values())})
@@ -665,20 +665,10 @@ def main():
     print("\n".join(report))
 
 
-def drop_leaves(graph, product, library, new, old, old_net, register, kind):
+def drop_leaves(graph, product, old, register, bounds):
     """The term with each leaf held at 0 or 1 where it stays between the change and the new next
     state, so that a copied cone loses inputs that the change does not need."""
-    name = new.registers[register]
-    start = new.instances[name][1][data_pin(new.cell(name), name)]
-    diagram = Diagram()
-    order = key_order(library, new, old, start, old_net)
-    old_memo = {}
-    old_function = exact(old, old_net, diagram, old_memo, order)
-    new_function = exact(new, start, diagram, {}, order)
-    if kind == "or":
-        target, allowed = new_function & ~old_function, new_function
-    else:
-        target, allowed = old_function & ~new_function, ~new_function
+    diagram, order, old_memo, target, allowed = bounds
 
     def evaluate(value, held, memo):
         if value in memo:
@@ -716,23 +706,20 @@ def drop_leaves(graph, product, library, new, old, old_net, register, kind):
         return product, []
 
     def rebuild(value, memo):
-        if value in memo:
-            return memo[value]
-        node = graph.nodes[value >> 1] if value >> 1 else None
-        if node is None:
-            result = value & 1
-        elif node[0] == "leaf":
-            result = (1 if held[node[1]] else 0) if node[1] in held else value & ~1
-            result ^= value & 1
-            memo[value] = result
-            return result
-        else:
-            result = graph.conjunction(rebuild(node[1], memo), rebuild(node[2], memo)) ^ (value & 1)
-        memo[value] = result
-        return result
+        if value not in memo:
+            node = graph.nodes[value >> 1] if value >> 1 else None
+            if node is None:
+                base = 0
+            elif node[0] == "leaf":
+                base = (1 if held[node[1]] else 0) if node[1] in held else value & ~1
+            else:
+                base = graph.conjunction(rebuild(node[1], memo), rebuild(node[2], memo))
+            memo[value] = base ^ (value & 1)
+        return memo[value]
 
     rebuilt = Literal(graph, rebuild(product.value, {}))
-    if (target & ~evaluate(rebuilt.value, {}, {})).node != 0 or (evaluate(rebuilt.value, {}, {}) & ~allowed).node != 0:
+    function = evaluate(rebuilt.value, {}, {})
+    if (target & ~function).node != 0 or (function & ~allowed).node != 0:
         raise MatchError(f"the term of {register} is not exact once leaves are held")
     return rebuilt, sorted(held)
 
@@ -774,13 +761,13 @@ def prove_chunk(chunk):
     return found
 
 
-def term(library, new, old, old_net, start, old_signal, new_signal, cost, weak, arguments):
-    """The term's literals, each exact on a diagram of the old and the new next state."""
-    old_value, new_value = old_signal[old_net], new_signal[start]
+def term(library, new, old, old_net, start, cost, weakly_driven, arguments):
+    """The term's literals, each exact on a diagram of the old and the new next state, and the
+    diagram with the bounds that a term must keep."""
     diagram = Diagram()
     order = key_order(library, new, old, start, old_net)
-    new_memo = {}
-    old_function = exact(old, old_net, diagram, {}, order)
+    old_memo, new_memo = {}, {}
+    old_function = exact(old, old_net, diagram, old_memo, order)
     new_function = exact(new, start, diagram, new_memo, order)
     if (old_function & ~new_function).node == 0:
         kind, target, allowed = "or", new_function & ~old_function, new_function
@@ -788,18 +775,19 @@ def term(library, new, old, old_net, start, old_signal, new_signal, cost, weak, 
         kind, target, allowed = "and", old_function & ~new_function, ~new_function
     else:
         return None
-    del old_value, new_value
     candidates = term_literals(library, new, start, diagram, new_memo, order, target, cost, arguments.term_cost)
+    bounds = (diagram, order, old_memo, target, allowed)
 
     # The cheapest literals first: a term of nets that the layout has beats one wide copied cone.
     # Nets of a weak driver come last, since a spare is often a tile away and the branch to it
     # breaks the slew limit there (0.80 ns on the branch of a nand3_1 to a spare 250 um away).
     for strong_only in (True, False):
         for limit in range(arguments.term_cost + 1):
-            literals = [item for item in candidates if cost(item[1]) <= limit and not (strong_only and weak(item[1]))]
+            literals = [item for item in candidates
+                        if cost(item[1]) <= limit and not (strong_only and weakly_driven(item[1]))]
             found = greedy_term(diagram, literals, target, allowed, cost, arguments)
             if found is not None:
-                return kind, [(net, positive) for _, net, positive in found]
+                return kind, [(net, positive) for _, net, positive in found], bounds
     return None
 
 
