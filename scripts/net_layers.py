@@ -9,12 +9,11 @@ import sys
 from pathlib import Path
 
 
-def net_sections(path):
-    text = Path(path).read_text()
+def net_sections(text):
     start = text.find("\nNETS ")
     end = text.find("END NETS", start)
     if start < 0 or end < 0:
-        raise SystemExit(f"net_layers: {path} has no NETS section")
+        raise SystemExit("net_layers: the DEF has no NETS section")
     sections = {}
     for block in text[start:end].split("\n    - ")[1:]:
         sections[block.split()[0]] = block
@@ -48,14 +47,13 @@ def cell_sizes(paths):
     return sizes
 
 
-def spare_windows(def_file, spares, sizes, margin):
-    text = Path(def_file).read_text()
+def spare_windows(text, spares, sizes, margin):
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     windows = []
     for name in spares:
         found = re.search(r"^\s*- %s (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)" % re.escape(name), text, re.M)
         if found is None:
-            raise SystemExit(f"net_layers: no spare {name} in {def_file}")
+            raise SystemExit(f"net_layers: no spare {name} in the DEF")
         width, height = sizes[found.group(1)]
         x, y = int(found.group(2)), int(found.group(3))
         if found.group(4) in ("E", "W", "FE", "FW"):
@@ -99,8 +97,7 @@ def crosses(block, windows):
     return False
 
 
-def component_places(def_file):
-    text = Path(def_file).read_text()
+def component_places(text):
     return {name.replace("\\", ""): (int(x), int(y)) for name, x, y in
             re.findall(r"^\s*- (\S+) \S+ \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.M)}
 
@@ -114,7 +111,7 @@ def plan_items(path, variable):
 
 
 def corridors(plan, sections, places, margin_units):
-    """Boxes between each pin that the patch connects and the nearest wire or pin of its net."""
+    """Boxes between each pin that the patch connects and the nearest pin of its net."""
     points = {}
     for name, pin, net in plan_items(plan, "metal_pins"):
         points.setdefault(net, []).append(places[name])
@@ -159,7 +156,8 @@ def main():
         raise SystemExit(f"net_layers: {arguments.nets} sets no metal_touched")
     names = re.findall(r"\{([^{}]*)\}|(\S+)", found.group(1))
     names = [braced or bare for braced, bare in names]
-    sections = net_sections(arguments.def_file)
+    def_text = Path(arguments.def_file).read_text()
+    sections = net_sections(def_text)
     low = set(arguments.low)
     rows = []
     low_nets = []
@@ -177,10 +175,10 @@ def main():
     if spares is None:
         raise SystemExit(f"net_layers: {arguments.nets} sets no metal_spares")
     spares = [braced or bare for braced, bare in re.findall(r"\{([^{}]*)\}|(\S+)", spares.group(1))]
-    windows = spare_windows(arguments.def_file, spares, cell_sizes(arguments.lef), arguments.margin)
+    windows = spare_windows(def_text, spares, cell_sizes(arguments.lef), arguments.margin)
     if arguments.plan:
-        units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", Path(arguments.def_file).read_text()).group(1))
-        windows += corridors(arguments.plan, sections, component_places(arguments.def_file),
+        units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text).group(1))
+        windows += corridors(arguments.plan, sections, component_places(def_text),
                              int(arguments.corridor * units))
     touched = {name.replace("[", "\\[").replace("]", "\\]") for name in names} | set(names)
     movable = []
