@@ -7,3 +7,8 @@ proc hold_net_layers {layers nets} {
 
 # antenna violations are cured with metal bridges alone, since no diode may be added
 set metal_route_options {-bridge_antennas}
+
+# opens, dead ends, loops and joints of the wiring by metal alone
+proc wiring_faults {args} {
+  return [check_wiring {*}$args]
+}
