@@ -189,7 +189,7 @@ $(METAL_LAYOUT)/patch.odb $(METAL_LAYOUT)/touched_nets.tcl $(METAL_LAYOUT)/low_n
 
 $(METAL_LAYOUT)/5_route.sum: $(METAL_LAYOUT)/patch.odb FORCE
 	$(call stamp,$(METAL_LAYOUT)/patch.odb $(METAL_LAYOUT)/touched_nets.tcl $(METAL_LAYOUT)/low_nets.tcl \
-	  $(METAL_FLOW_SCRIPTS) flow/metal_route.tcl \
+	  $(METAL_FLOW_SCRIPTS) flow/metal_route.tcl flow/wire_prune.tcl \
 	  $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_MACRO_VIEWS) $(LAYOUT_RC_RULES) $(LAYOUT_LIB_DIR)/*,$(PNR_VERSION))
 
 $(METAL_LAYOUT)/5_route.odb: $(METAL_LAYOUT)/5_route.sum
