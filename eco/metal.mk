@@ -121,7 +121,7 @@ METAL_BASE_REFERENCE = eco/metal/base_1_1.txt
 METAL_BASE_COMMAND = $(LAYOUT_GDS_PYTHON) scripts/gds_layers.py check-base --gds $(ECO_FINAL).gds --def $(ECO_FINAL).def \
   --reference $(METAL_BASE_REFERENCE)
 
-.PHONY: metal metal-base metal-base-selftest metal-match
+.PHONY: metal metal-base metal-base-selftest metal-prune-selftest metal-match
 
 metal: $(METAL_LAYOUT)/6_final.gds
 
@@ -141,6 +141,13 @@ $(METAL_LAYOUT)/base.txt: $(METAL_LAYOUT)/base.sum
 metal-base-selftest: $(ECO_FINAL).gds
 	$(LAYOUT_GDS_PYTHON) scripts/gds_layers.py selftest --gds $(ECO_FINAL).gds --def $(ECO_FINAL).def \
 	  --reference $(METAL_BASE_REFERENCE) --work $(METAL_DIR)/base_selftest
+
+# the pruning's net model and the wiring check must both find the open when a needed path is
+# taken out of a touched net on the routed database
+metal-prune-selftest: $(METAL_LAYOUT)/5_route.odb
+	$(METAL_PNR) flow/wire_prune_selftest.tcl > $(METAL_LAYOUT)/logs/prune_selftest.log 2>&1 || \
+	  { grep "selftest" $(METAL_LAYOUT)/logs/prune_selftest.log; tail -5 $(METAL_LAYOUT)/logs/prune_selftest.log; exit 1; }
+	@grep "selftest" $(METAL_LAYOUT)/logs/prune_selftest.log
 
 # The changed registers against the 1.2 synthesis, mapped onto the spare masters. The cause nets
 # take branches only within 200 um of their flip-flops, which only cluster 3_1_0 offers, so the
@@ -275,7 +282,7 @@ metal-signoff-run: $(METAL_SYNTH_NETLIST) $(METAL_FINAL).def $(METAL_FINAL).gds 
                    $(if $(filter signoff,$(MAKECMDGOALS)),| eco-signoff-run)
 	signoff run $(METAL_SIGNOFF_CONFIG) -j 12 --out $(METAL_SIGNOFF_OUT) $(SIGNOFF_RUN_ARGS)
 
-metal-signoff: metal-signoff-run metal-eq metal-checks metal-base-selftest metal-fault-campaign \
+metal-signoff: metal-signoff-run metal-eq metal-checks metal-base-selftest metal-prune-selftest metal-fault-campaign \
                metal-fault-campaign-netlist metal-fault-campaign-netlist-selftest metal-fault-clear-selftest \
                metal-fault-clear-selftest-netlist metal-views metal-masks metal-spares $(METAL_PICTURE)
 	@echo "metal-signoff: the sign-off of 1.2 and the project's checks on it finished; see $(METAL_SIGNOFF_OUT)/report.json"

@@ -1,3 +1,7 @@
+# A net's wire path by path: decoding into items, writing them back with a type for each path, and
+# the pruning of redundant branches. Sourced by flow/metal_route.tcl and
+# flow/wire_prune_selftest.tcl.
+#
 # Redundant branches of the metal-only route. Held to Metal4, the router does not count a touched
 # net's fixed Metal5 and Via4 wire as a connection, so it joins the net's pins again on Metal3 and
 # Metal4 along the fixed trunk (run 23: 600 um of new Metal3 beside the Metal5 trunk of cause 0).
@@ -5,7 +9,107 @@
 # new path whose removal leaves all pins of the net joined, longest first. Paths that were fixed
 # before the route are never removed. A net whose model does not join all its pins before pruning,
 # or whose wire has junctions or a port, is left as routed and listed.
-# Sourced by flow/metal_route.tcl after decode_wire and encode_wire.
+
+# the items of a wire in the order of its encoding: each path's start, points, vias and patches
+proc decode_wire {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set items {}
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op == $::odb::dbWireDecoder_PATH} {
+      lappend items [list path [$decoder getLayer]]
+    } elseif {$op == $::odb::dbWireDecoder_JUNCTION} {
+      lappend items [list junction [$decoder getJunctionValue] [$decoder getLayer]]
+    } elseif {$op == $::odb::dbWireDecoder_SHORT} {
+      lappend items [list short [$decoder getJunctionValue] [$decoder getLayer]]
+    } elseif {$op == $::odb::dbWireDecoder_VWIRE} {
+      lappend items [list virtual [$decoder getJunctionValue] [$decoder getLayer]]
+    } elseif {$op == $::odb::dbWireDecoder_POINT} {
+      lappend items [list point {*}[$decoder getPoint]]
+    } elseif {$op == $::odb::dbWireDecoder_POINT_EXT} {
+      lappend items [list point_ext {*}[$decoder getPoint_ext]]
+    } elseif {$op == $::odb::dbWireDecoder_VIA} {
+      lappend items [list via [$decoder getVia]]
+    } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
+      lappend items [list tech_via [$decoder getTechVia]]
+    } elseif {$op == $::odb::dbWireDecoder_RECT} {
+      lappend items [list rect {*}[$decoder getRect]]
+    } elseif {$op == $::odb::dbWireDecoder_ITERM} {
+      lappend items [list iterm [$decoder getITerm]]
+    } elseif {$op == $::odb::dbWireDecoder_BTERM} {
+      lappend items [list bterm [$decoder getBTerm]]
+    } else {
+      error "wire of [[$wire getNet] getName]: opcode $op is not handled"
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  return $items
+}
+
+# each path's type: FIXED, or ROUTED where one of its points lies in one of the boxes
+proc path_types {items boxes} {
+  set types {}
+  set current -1
+  foreach item $items {
+    set kind [lindex $item 0]
+    if {$kind in {path junction short virtual}} {
+      incr current
+      lappend types FIXED
+    } elseif {$kind in {point point_ext}} {
+      lassign [lrange $item 1 2] x y
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          lset types $current ROUTED
+        }
+      }
+    }
+  }
+  return $types
+}
+
+proc encode_wire {wire items types} {
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set current -1
+  foreach item $items {
+    set kind [lindex $item 0]
+    set arguments [lrange $item 1 end]
+    switch $kind {
+      path -
+      junction {
+        $encoder newPath [lindex $arguments 0] [lindex $types [incr current]]
+      }
+      short {
+        $encoder newPathShort [lindex $arguments 0] [lindex $arguments 1] [lindex $types [incr current]]
+      }
+      virtual {
+        $encoder newPathVirtualWire [lindex $arguments 0] [lindex $arguments 1] [lindex $types [incr current]]
+      }
+      point -
+      point_ext {
+        $encoder addPoint {*}$arguments
+      }
+      via {
+        $encoder addVia {*}$arguments
+      }
+      tech_via {
+        $encoder addTechVia {*}$arguments
+      }
+      rect {
+        $encoder addRect {*}$arguments
+      }
+      iterm {
+        $encoder addITerm {*}$arguments
+      }
+      bterm {
+        $encoder addBTerm {*}$arguments
+      }
+    }
+  }
+  $encoder end
+  odb::delete_dbWireEncoder $encoder
+}
 
 # the paths of a decoded wire: each a list of its items, the first being the path's start
 proc wire_paths {items} {
@@ -159,20 +263,21 @@ proc pins_joined {neighbours pins removed patches} {
   return 1
 }
 
-# Prunes one net's wire. old_signatures: the fixed paths before the route. Returns
-# {status removed_paths removed_dbu}, status pruned, kept (nothing to remove) or a reason.
-proc prune_net_wire {net old_signatures} {
+# The model of one net: {status paths nodes neighbours pins patches}. The first nodes are the
+# pins, then one for each path: {shapes length patch_only kind anchor}, kind old (fixed before the
+# route, from old_signatures), patch or new. Status is ok or why the net cannot be modelled.
+proc net_model {net old_signatures} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
-    return [list "no wire" 0 0]
+    return [list "no wire"]
   }
   if {[llength [$net getBTerms]] > 0} {
-    return [list "has a port" 0 0]
+    return [list "has a port"]
   }
   set paths [wire_paths [decode_wire $wire]]
   set nodes {}
   foreach iterm [$net getITerms] {
-    lappend nodes [list [pin_shapes $iterm] 0 0 pin]
+    lappend nodes [list [pin_shapes $iterm] 0 0 pin {}]
   }
   set pins [llength $nodes]
   set old [dict create]
@@ -182,7 +287,7 @@ proc prune_net_wire {net old_signatures} {
   foreach path $paths {
     lassign [path_shapes $path] shapes length patch_only anchor
     if {$shapes eq ""} {
-      return [list "has junctions" 0 0]
+      return [list "has junctions"]
     }
     set kind [expr {[dict exists $old [path_signature $path]] ? "old" : ($patch_only ? "patch" : "new")}]
     lappend nodes [list $shapes $length $patch_only $kind $anchor]
@@ -197,13 +302,37 @@ proc prune_net_wire {net old_signatures} {
       }
     }
   }
-  set removed [dict create]
   set patches [dict create]
   for {set i $pins} {$i < $count} {incr i} {
     if {[lindex $nodes $i 2]} {
       dict set patches $i 1
     }
   }
+  return [list ok $paths $nodes $neighbours $pins $patches]
+}
+
+# writes a net's wire again without the paths whose nodes are in removed
+proc write_without {net paths pins removed} {
+  set items {}
+  set index $pins
+  foreach path $paths {
+    if {![dict exists $removed $index]} {
+      set items [concat $items $path]
+    }
+    incr index
+  }
+  encode_wire [$net getWire] $items [lrepeat [llength [path_types $items {}]] ROUTED]
+}
+
+# Prunes one net's wire. old_signatures: the fixed paths before the route. Returns
+# {status removed_paths removed_dbu}, status pruned, kept (nothing to remove) or a reason.
+proc prune_net_wire {net old_signatures} {
+  lassign [net_model $net $old_signatures] status paths nodes neighbours pins patches
+  if {$status ne "ok"} {
+    return [list $status 0 0]
+  }
+  set count [llength $nodes]
+  set removed [dict create]
   if {![pins_joined $neighbours $pins $removed $patches]} {
     return [list "pins not joined in the model" 0 0]
   }
@@ -242,30 +371,6 @@ proc prune_net_wire {net old_signatures} {
   if {[dict size $removed] == 0} {
     return [list kept 0 0]
   }
-  set items {}
-  set index $pins
-  foreach path $paths {
-    if {![dict exists $removed $index]} {
-      set items [concat $items $path]
-    }
-    incr index
-  }
-  encode_wire $wire $items [lrepeat [llength [path_types $items {}]] ROUTED]
-  if {![pins_joined $neighbours $pins $removed $patches]} {
-    error "pruning of [$net getName] left its pins apart"
-  }
+  write_without $net $paths $pins $removed
   return [list pruned [dict size $removed] $removed_dbu]
-}
-
-# the fixed paths of a net before the route, as signatures
-proc fixed_path_signatures {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return {}
-  }
-  set signatures {}
-  foreach path [wire_paths [decode_wire $wire]] {
-    lappend signatures [path_signature $path]
-  }
-  return $signatures
 }
