@@ -1,5 +1,5 @@
-# layer ranges of single nets and antenna repair by metal alone for the metal-only route, which
-# OpenROAD's commands lack; read by flow/metal_route.tcl
+# layer ranges of single nets, antenna repair by metal alone and the wiring check for the
+# metal-only route, which OpenROAD's commands lack; read by flow/metal_hooks.tcl
 
 proc hold_net_layers {layers nets} {
   set_net_routing -layers $layers $nets
