@@ -163,7 +163,7 @@ METAL_MATCH_COMMAND = $(PYTHON) scripts/metal_match.py --old $(ECO_FINAL).v --ne
   --strong-masters $(METAL_STRONG_MASTERS) --repair-masters sg13g2_inv_2 sg13g2_buf_2 --long-net 250 --strong-net 800 --branch 200 --radius 400 --jobs 4 \
   --tcl $(METAL_LAYOUT)/patch_plan.tcl --report $(METAL_LAYOUT)/reports/patch_match.txt
 METAL_PNR = LAYOUT_DIR=$(METAL_LAYOUT) METAL_START=$(abspath $(ECO_LAYOUT))/6_final.odb $(PNR_RUN)
-METAL_FLOW_SCRIPTS = flow/config.tcl flow/reports.tcl tools/metal_route.tcl
+METAL_FLOW_SCRIPTS = flow/config.tcl flow/reports.tcl flow/metal_hooks.tcl tools/metal_route.tcl
 
 metal-match: $(METAL_LAYOUT)/patch_plan.tcl
 

@@ -1,19 +1,7 @@
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 source [file join [file dirname [info script]] wire_prune.tcl]
-
-# Holding single nets to a range of layers and curing antennas without cells are the router's own
-# options: without them the branches are free to use every layer, and the cell count check stops a
-# route that adds a diode.
-proc hold_net_layers {layers nets} {}
-# the count of opens, dead ends and loops in the wiring by metal alone, from the router's own check
-proc wiring_faults {args} {
-  error "no wiring check: tools/metal_route.tcl does not define wiring_faults"
-}
-set metal_route_options {}
-if {[file exists $root/tools/metal_route.tcl]} {
-  source $root/tools/metal_route.tcl
-}
+source [file join [file dirname [info script]] metal_hooks.tcl]
 set_thread_count $back_end_threads
 set stage_start [clock seconds]
 set timing_report $layout_dir/reports/route_timing.rpt

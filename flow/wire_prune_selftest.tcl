@@ -4,13 +4,7 @@
 # more faults than on the routed database. Nothing is written.
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] wire_prune.tcl]
-proc wiring_faults {args} {
-  error "no wiring check: tools/metal_route.tcl does not define wiring_faults"
-}
-set metal_route_options {}
-if {[file exists $root/tools/metal_route.tcl]} {
-  source $root/tools/metal_route.tcl
-}
+source [file join [file dirname [info script]] metal_hooks.tcl]
 set_thread_count $back_end_threads
 read_db $layout_dir/5_route.odb
 set block [ord::get_db_block]
