@@ -267,23 +267,29 @@ five findings and their covers:
      - The touched nets keep their wires path by path (fixed where a net only gains pins, free only
        at a pin that leaves), every other net is fixed except nets on Metal1 to Metal4 alone across
        a branch's way, clock nets never, and the route is held to Metal4. The layers of each
-       touched net in 1.1 are read from its DEF first (``reports/metal_nets.rpt``).
+       touched net in 1.1 are read from its DEF first (``reports/metal_nets.rpt``). Held to
+       Metal4, the router joins the pins of a net with a Metal5 trunk a second time below it, so
+       the route stage removes every new path that only closes such a loop
+       (``flow/wire_prune.tcl``), checked by the router's DRC and wiring checks.
      - The sign-off of ``chirk_aes_metal`` with [frozen] base layers and layers Via4, Metal5,
        TopVia1, TopMetal1, TopVia2 and TopMetal2 passes, and the mask list holds seven layers,
-       Metal1 to Metal4 and Via1 to Via3 (run 23). Of five trial routes before this method, four
-       changed Metal5 on 10 to 12 nets and one left 44 faults (run 23).
+       Metal1 to Metal4 and Via1 to Via3 (runs 23 and 24). Of five trial routes before this method,
+       four changed Metal5 on 10 to 12 nets and one left 44 faults (run 23). The pruning takes out
+       2,795 um of second wires from 8 nets and the wiring faults fall from 35 to 14, the dead
+       ends of the cuts (run 24); ``make metal-prune-selftest`` sees the model and the wiring check
+       stop on a net with a needed path taken out.
    * - M-2
      - Drive-1 spares cannot drive a tile's distance within the 0.75 ns transition limit.
      - medium
      - ``scripts/metal_match.py`` maps onto the spare masters with weak masters only on nets under
        250 um (half perimeter), takes a term's literals from nets of stronger drivers first, and
        keeps ``inv_2`` and ``buf_2`` out of the logic.
-     - The sign-off's electrical check, run 23, which still fails on one net and stands in
-       ``signoff/pending``: the spares' own nets meet the limit, but the branches load the old nets
-       that they join. A ``nand3_1`` net with a branch to a spare 250 um away reached 0.80 ns, cause
-       nets joined 300 to 500 um away 0.925 ns, and with the cause nets joined only within 200 um
-       of their flip-flops the net of cause bit 0 reaches 0.799 ns, because its branch is routed from
-       the net's far end.
+     - The sign-off's electrical check passes in run 24: worst slew 0.7048 ns, on a 1.1 net. In
+       run 23 the spares' own nets met the limit, but the branches loaded the old nets that they
+       join: a ``nand3_1`` net with a branch to a spare 250 um away reached 0.80 ns, cause nets
+       joined 300 to 500 um away 0.925 ns, and with the cause nets joined only within 200 um of
+       their flip-flops the net of cause bit 0 reached 0.799 ns. Its 600 um of extra wire was not
+       the branch (86 um) but a second wire beside the Metal5 trunk (M-1), which run 24 removes.
    * - M-3
      - A second event of a set cause merges into its bit before the write-back, which then clears
        it, and ALARM_CLEAR drops the alarm.
@@ -299,7 +305,7 @@ five findings and their covers:
      - The first 1.2 stage compares the rebuilt 1.1 with the checksum of run 22's DEF and a digest
        of each base layer of its GDS (``eco/metal/base_1_1.txt``) and stops when they differ.
      - ``make metal-base`` in every 1.2 build, and ``make metal-base-selftest``, which sees the
-       stage stop on a moved base shape, a moved cell and a changed DEF line (run 23).
+       stage stop on a moved base shape, a moved cell and a changed DEF line (runs 23 and 24).
    * - M-5
      - An upset that clears the only set bit of the single-copy ALARM_CAUSE lets a stray
        ALARM_CLEAR drop the alarm with nothing logged, and no judgement measures it.

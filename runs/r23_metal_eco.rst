@@ -156,6 +156,12 @@ more tries on this patch left the branch as it was or worse, and were dropped:
 The miss stands in ``signoff/pending`` with the figure of attempt 3, whose layout this record
 describes.
 
+Added after run 24: the 600 um were not the branch. The branch of cause 0 is 86 um of Metal3 from
+the net's own Metal4 wire near the flip-flop; the rest is a second wire beside the fixed Metal5
+trunk, which joins the net's pins again because the router, held to Metal4, does not count the
+trunk. Run 24 removes such loops after the route, and the slew passes
+(``runs/r24_metal_loops.rst``).
+
 Sign-off
 --------
 

@@ -41,12 +41,12 @@ chirk_aes_metal,die_area_um2,5.03967e+06
 chirk_aes_metal,die_aspect_ratio,1.49946
 chirk_aes_metal,excepted_endpoints,14020
 chirk_aes_metal,exceptions,32
-chirk_aes_metal,hold_slack_ns,0.086031
+chirk_aes_metal,hold_slack_ns,0.086001
 chirk_aes_metal,latency_spread_cycles,0
 chirk_aes_metal,max_delays_ns,108.11
 chirk_aes_metal,period_ns,6.45
-chirk_aes_metal,power_mw,164.963
+chirk_aes_metal,power_mw,164.96
 chirk_aes_metal,setup_slack_ns,0.232604
 chirk_aes_metal,synth_cells,81841
 chirk_aes_metal,timed_endpoints,75163
-chirk_aes_metal,wire_length_um,8.62114e+06
+chirk_aes_metal,wire_length_um,8.61834e+06
