@@ -18,7 +18,8 @@ pins, so it joins them again on the layers it may use. Every net of the patch wi
 got such a second wire. The router's wiring check by metal alone counts the loops. On a route made
 as in run 23 (the pruning switched off, scratch folder) it counts 35 faults: 21 loops on the six
 cause nets, ``eco_net_39`` and ``net14649``, and 14 dead ends where spare inputs left their tie nets
-and an old driver left its data net. The dead ends are the cuts that the issue asks for.
+and an old driver left its data net. The dead ends are the intended cuts: a removed connection is
+cut near its pin.
 
 Fix
 ---
