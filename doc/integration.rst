@@ -346,7 +346,7 @@ Metal4 (Via1 to Via3). For the chip, three things change:
 - Spares taken by 1.2 are no longer free for a later change (inventory below). Eleven of the 423
   gates are taken, seven of them ``mux2_2``.
 
-Release 1.2 passes the sign-off (run 24, README). Its setup and hold slack are those of 1.1
+Release 1.2 passes the sign-off (run 24, :doc:`releases`). Its setup and hold slack are those of 1.1
 (+0.233 and +0.086 ns), and its power and utilization are unchanged (165.0 mW, 62.37%).
 
 Pins, pin order, outline, supply grid, every cell and its place, and the layers from Via4 up are
