@@ -48,6 +48,7 @@ AUDIT_DIR = $(BUILD)/audit
 -include flow/layout.mk
 include tests/fault/fault.mk
 include eco/eco.mk
+include grade/grade.mk
 
 FINAL_NETLIST ?= $(BUILD)/layout/6_final.v
 FINAL_DEF ?= $(BUILD)/layout/6_final.def
@@ -84,8 +85,8 @@ $(WITHDRAWN) $(CELL_LIBS) $(CELL_LEF) &: $(LIB_DIR)/inputs.sha256
 # synthesis
 SYNTH_INPUTS = $(RTL) $(SDC_FUNC) $(SIGNOFF_DIR)/sdc.tcl $(SYNTH_SCRIPT) $(CELL_LIB_SLOW) $(CELL_LEF) $(TECH_LEF) \
                $(MACRO_LIBS_SLOW) $(MACRO_LEFS)
-# $(1) the output folder, $(2) the RTL files
-synth_env = SYNTH_OUT=$(1) SYNTH_TOP=$(TOP) SYNTH_RTL="$(2)" SYNTH_SDC=$(SDC_FUNC) \
+# $(1) the output folder, $(2) the RTL files, $(3) the constraints when not 1.0's
+synth_env = SYNTH_OUT=$(1) SYNTH_TOP=$(TOP) SYNTH_RTL="$(2)" SYNTH_SDC=$(or $(3),$(SDC_FUNC)) \
             SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_CELL_LIB=$(CELL_LIB_SLOW) SYNTH_MACRO_LIBS="$(MACRO_LIBS_SLOW)" \
             SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEF=$(CELL_LEF) SYNTH_MACRO_LEFS="$(MACRO_LEFS)"
 SYNTH_ENV = $(call synth_env,$(SYNTH_DIR),$(RTL))

@@ -237,6 +237,9 @@ if {[file exists $root/tools/layout_options.tcl]} {
 set macro_clock_pin A_CLK
 set macro_clock_slew 0.15
 set lone_clock_buffer sg13g2_buf_8
+set late_registers {}
+set late_clock_cells {}
+set late_clock_offset 0.0
 set hold_margin 0.1
 # The extracted wires time hold as the sign-off does at the fast corner, so the routed repair
 # keeps only a small margin where the estimates needed 0.1 ns.
@@ -379,4 +382,10 @@ proc report_scenes {label file} {
     puts $report $line
   }
   close $report
+}
+
+# a speed grade's own settings, over those above
+set grade_settings [setting LAYOUT_SETTINGS ""]
+if {$grade_settings ne ""} {
+  source [file join $root $grade_settings]
 }

@@ -105,6 +105,37 @@ foreach name $bare {
 puts "clock nets without a tree: [llength $bare]"
 step_done lone_clocks
 
+# Registers that take the SRAM read data can be clocked later than the rest, behind cells of their
+# own on each leaf, since the tree builder does not build a latency that is set on pins.
+set late_nets [dict create]
+foreach pattern $late_registers {
+  foreach cell [get_cells $pattern] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[lsearch -exact $scan_masters [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set pin [$inst findITerm CLK]
+    dict lappend late_nets [[$pin getNet] getName] [get_pins -of_objects $cell -filter "name == CLK"]
+  }
+}
+set late_count 0
+dict for {net pins} $late_nets {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    lappend xs [expr {double([$box xMin]) / $dbu}]
+    lappend ys [expr {double([$box yMin]) / $dbu}]
+  }
+  set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  foreach cell $late_clock_cells {
+    insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name clkbuf_late -net_name clknet_late -location $location
+  }
+  incr late_count [llength $pins]
+}
+puts "registers clocked late: $late_count on [dict size $late_nets] leaves, behind $late_clock_cells"
+step_done late_clocks
+
 # port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1
 read_modes

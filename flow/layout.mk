@@ -4,15 +4,16 @@ LAYOUT_DIR ?= build/layout
 LAYOUT_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/chirk_aes.v)
 LAYOUT_SDC ?= constraints/func.sdc
 LAYOUT_LIB_DIR ?= build/lib
+LAYOUT_SETTINGS ?=
 LAYOUT_CHECK_DEF ?= $(LAYOUT_DIR)/3_place.def
 LAYOUT_PYTHON ?= $(or $(PYTHON),python3)
 LAYOUT_VIEWER ?= openroad
 
-export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_LIB_DIR
+export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_LIB_DIR LAYOUT_SETTINGS
 
-LAYOUT_FLOORPLAN_SCRIPTS := flow/config.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+LAYOUT_FLOORPLAN_SCRIPTS := flow/config.tcl $(LAYOUT_SETTINGS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/pdn.tcl
-LAYOUT_PLACE_SCRIPTS := flow/config.tcl flow/place.tcl flow/scan_stitch.tcl scripts/share_classes.py
+LAYOUT_PLACE_SCRIPTS := flow/config.tcl $(LAYOUT_SETTINGS) flow/place.tcl flow/scan_stitch.tcl scripts/share_classes.py
 
 .PHONY: floorplan place place-picture check-floorplan check-floorplan-selftest check-floorplan-band-selftest utilization
 
@@ -104,9 +105,9 @@ LAYOUT_GDS_MAP := $(LAYOUT_KIT)/libs.tech/klayout/tech/sg13g2.map
 
 export LAYOUT_SHIFT_SDC
 
-LAYOUT_CTS_SCRIPTS := flow/config.tcl flow/cts.tcl tools/layout_options.tcl
-LAYOUT_ROUTE_SCRIPTS := flow/config.tcl flow/route.tcl
-LAYOUT_FINISH_SCRIPTS := flow/config.tcl flow/finish.tcl
+LAYOUT_CTS_SCRIPTS := flow/config.tcl $(LAYOUT_SETTINGS) flow/cts.tcl tools/layout_options.tcl
+LAYOUT_ROUTE_SCRIPTS := flow/config.tcl $(LAYOUT_SETTINGS) flow/route.tcl
+LAYOUT_FINISH_SCRIPTS := flow/config.tcl $(LAYOUT_SETTINGS) flow/finish.tcl
 LAYOUT_GDS_COMMAND = $(LAYOUT_GDS_PYTHON) flow/gds.py --def $(LAYOUT_DIR)/6_final.def $(addprefix --lef ,$(LAYOUT_GDS_LEFS)) \
   $(addprefix --gds ,$(LAYOUT_GDS_CELLS)) --map $(LAYOUT_GDS_MAP) --top chirk_aes --out $(LAYOUT_DIR)/6_final.gds
 LAYOUT_CLOCK_COMMAND = $(LAYOUT_PYTHON) scripts/clock_report.py --def $(LAYOUT_DIR)/6_final.def \

@@ -25,6 +25,11 @@ step_done scan_stitch
 # the constraints time each chain's ports on the clock they find, so they are read once it is stitched
 read_sdc $sdc
 
+# the registers that the clock tree stage clocks late are timed with their planned offset
+foreach pattern $late_registers {
+  set_clock_latency $late_clock_offset [get_pins -of_objects [get_cells $pattern] -filter "name == CLK"]
+}
+
 # one tie cell for each tied pin, next to it
 foreach tie_pin $tie_pins {
   repair_tie_fanout -separation $tie_separation $tie_pin

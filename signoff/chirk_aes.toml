@@ -1,4 +1,4 @@
-include = ["signoff/chirk_aes.limits.toml", "signoff/common.toml"]
+include = ["signoff/chirk_aes.limits.toml", "signoff/modes.toml", "signoff/common.toml"]
 design = "design.json"
 patience = 4
 

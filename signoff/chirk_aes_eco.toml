@@ -1,5 +1,5 @@
 # release 1.1, the alarm cause register as a functional ECO on release 1.0's routed database
-include = ["signoff/chirk_aes.limits.toml", "signoff/common.toml"]
+include = ["signoff/chirk_aes.limits.toml", "signoff/modes.toml", "signoff/common.toml"]
 name = "chirk_aes_eco"
 design = "build/eco/src/design.json"
 patience = 4

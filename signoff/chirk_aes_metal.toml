@@ -1,5 +1,5 @@
 # release 1.2, the alarm clear gated by ALARM_CAUSE, as a metal-only ECO on release 1.1's final database
-include = ["signoff/chirk_aes.limits.toml", "signoff/common.toml"]
+include = ["signoff/chirk_aes.limits.toml", "signoff/modes.toml", "signoff/common.toml"]
 name = "chirk_aes_metal"
 design = "build/metal/src/design.json"
 patience = 4

@@ -1,12 +1,4 @@
-# what both releases share: modes, macros, scan, power, platform, decks, crossings and allowances
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# what every release and grade shares: macros, scan, power, platform, decks, crossings and allowances
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -1,0 +1,27 @@
+# floorplan
+# The outline is sized from the grade's own netlist at 62%, in the middle of the band, and is held
+# to the 7 mm2 ceiling.
+set utilization 62.0
+set die_area_max 7000000
+
+# macros
+# The bank registers and the clock delay cells of the late group crowd the channels between the
+# rows of each band, and the global route after repair ran one track short at the mouth of the
+# south band's east gap with 1.0's channel of 120 um.
+set channel 130.0
+
+# placement
+# within 5% of the period before the tree is built
+set place_slack_target -0.29
+
+# clock tree, routing and finish
+# The grade's flow runs beside 1.0's in CI, so the two stay within the machine's cores.
+set back_end_threads 6
+
+# clock tree
+# The SRAM read into the bank registers and the pool's reseed register misses at 5.88 ns with the
+# macros one stage early, so those registers are clocked later behind a delay cell and a buffer on
+# each of their leaves (doc/specification.rst derives the offset).
+set late_registers {u_keystore.u_bank*.bank_word* u_entropy.u_pool.reseed_data*}
+set late_clock_cells {sg13g2_dlygate4sd3_1 sg13g2_buf_4}
+set late_clock_offset 0.45

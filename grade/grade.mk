@@ -1,0 +1,98 @@
+# Release 2.0: release 1.2's function at 170 MHz, a new implementation from synthesis on.
+#
+# The grade reads a copy of its own of release 1.2's sources, with the patches under grade/ applied
+# after 1.1's and 1.2's, and builds everything in $(GRADE_DIR). Its constraints and flow settings
+# stand in files of their own, which 1.0 never reads.
+
+GRADE_DIR = $(BUILD)/grade
+GRADE_SRC = $(GRADE_DIR)/src
+GRADE_PATCHES = $(sort $(wildcard grade/*.patch))
+GRADE_STAMP = $(GRADE_SRC)/applied.txt
+GRADE_RTL = $(addprefix $(GRADE_SRC)/,$(RTL))
+GRADE_BENCH = $(GRADE_SRC)/tb/chirk_aes_tb.sv
+GRADE_DESIGN = $(GRADE_SRC)/design.json
+GRADE_SDC = constraints/func_170.sdc
+GRADE_SETTINGS = flow/settings_170.tcl
+GRADE_PERIOD_NS = 5.88
+
+.PHONY: grade-src grade-synth grade-eq grade-sim-rtl grade-function
+
+grade-src: $(GRADE_STAMP)
+
+$(GRADE_DIR)/src.sha256: FORCE
+	$(call stamp,$(ECO_COPIED_FILES) $(ECO_PATCHES) $(METAL_PATCHES) $(GRADE_PATCHES) eco/eco.mk eco/metal.mk grade/grade.mk,\
+	  $(ECO_COPIED) $(ECO_PATCHES) $(METAL_PATCHES) $(GRADE_PATCHES) $(GRADE_PERIOD_NS) $(GRADE_SDC))
+
+# The grade's design file names the copy's RTL and bench, core_clk at the grade's period and the
+# grade's constraints; the rest of it is 1.2's.
+$(GRADE_STAMP): $(GRADE_DIR)/src.sha256
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	tar -cf - $(ECO_COPIED_FILES) | tar -xf - -C $(GRADE_SRC)
+	@for patch in $(ECO_PATCHES) $(METAL_PATCHES) $(GRADE_PATCHES); do \
+	  echo "grade: applying $$patch"; \
+	  patch -p1 -d $(GRADE_SRC) --no-backup-if-mismatch --forward --batch < $$patch || exit 1; \
+	done
+	$(PYTHON) -c "import json, sys; d = json.load(open(sys.argv[1])); prefix = sys.argv[2] + '/'; \
+	  d['files'] = [prefix + f for f in d['files']]; d['bench']['files'] = [prefix + f for f in d['bench']['files']]; \
+	  core = [c for c in d['clocks'] if c['port'] == 'core_clk']; assert len(core) == 1, 'no core_clk'; \
+	  core[0]['period_ns'] = core[0]['target_ns'] = float(sys.argv[3]); d['flow']['sdc'] = [sys.argv[4]]; \
+	  json.dump(d, open(sys.argv[1], 'w'), indent=2)" $(GRADE_DESIGN) $(GRADE_SRC) $(GRADE_PERIOD_NS) $(GRADE_SDC)
+	cd $(GRADE_SRC) && $(PYTHON) scripts/fault_targets.py --out tests/fault/targets.sv
+	printf '%s\n' $(ECO_PATCHES) $(METAL_PATCHES) $(GRADE_PATCHES) > $@
+
+# synthesis at the grade's period, with 1.0's script and restricted lists
+GRADE_SYNTH_DIR = $(GRADE_DIR)/synth
+GRADE_SYNTH_NETLIST = $(GRADE_SYNTH_DIR)/$(TOP).v
+GRADE_SYNTH_JSON = $(GRADE_SYNTH_DIR)/$(TOP).json
+GRADE_SYNTH_ENV = $(call synth_env,$(GRADE_SYNTH_DIR),$(GRADE_RTL),$(GRADE_SDC))
+
+grade-synth: $(GRADE_SYNTH_NETLIST) $(GRADE_SYNTH_DIR)/counts.txt
+
+$(GRADE_SYNTH_DIR)/inputs.sha256: $(GRADE_STAMP) $(CELL_LIB_SLOW) $(CELL_LEF) FORCE
+	$(call stamp,$(GRADE_RTL) $(GRADE_SDC) $(filter-out $(RTL) $(SDC_FUNC),$(SYNTH_INPUTS)),$(SYNTH_VERSION) $(GRADE_SYNTH_ENV) $(SYNTH_RUN))
+
+$(GRADE_SYNTH_NETLIST) $(GRADE_SYNTH_JSON) &: $(GRADE_SYNTH_DIR)/inputs.sha256
+	rm -rf $(GRADE_SYNTH_DIR)/stages
+	$(GRADE_SYNTH_ENV) $(SYNTH_RUN) > $(GRADE_SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(GRADE_SYNTH_DIR)/synth.log; exit 1; }
+
+$(GRADE_SYNTH_DIR)/counts.txt: $(GRADE_SYNTH_JSON) scripts/cell_counts.py
+	$(PYTHON) scripts/cell_counts.py --netlist $(GRADE_SYNTH_JSON) --top $(TOP) --liberty $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) --out $@
+
+grade-eq: $(GRADE_SYNTH_NETLIST)
+	rm -f $(GRADE_DIR)/eq/verdict.txt
+	$(call eq_job_command,$(GRADE_DIR)/eq,$(GRADE_SYNTH_NETLIST),$(GRADE_RTL),$(GRADE_SYNTH_DIR)/stages)
+
+# the locked bench's runs on the grade's RTL at its period, and the sign-off's own bench runs
+grade-sim-rtl: $(GRADE_STAMP)
+	$(call sim_bench,$(GRADE_DIR)/sim,$(GRADE_RTL),$(GRADE_BENCH),$(GRADE_DESIGN))
+
+grade-sim-rtl: CORE_PERIOD_NS = $(GRADE_PERIOD_NS)
+
+GRADE_SIGNOFF_CONFIG = signoff/$(TOP)_170.toml
+
+grade-function: $(GRADE_STAMP)
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/grade_function
+
+# the layout, by 1.0's stage rules and scripts with the grade's netlist, constraints and settings
+GRADE_LAYOUT = $(GRADE_DIR)/layout
+GRADE_FINAL = $(GRADE_LAYOUT)/6_final
+GRADE_LAYOUT_VARIABLES = LAYOUT_DIR=$(GRADE_LAYOUT) LAYOUT_NETLIST=$(GRADE_SYNTH_NETLIST) LAYOUT_SDC=$(GRADE_SDC) \
+  LAYOUT_SETTINGS=$(GRADE_SETTINGS)
+
+.PHONY: grade-floorplan grade-place grade-cts grade-route grade-layout
+
+grade-floorplan: $(GRADE_SYNTH_NETLIST) $(WITHDRAWN)
+	$(MAKE) $(GRADE_LAYOUT_VARIABLES) $(GRADE_LAYOUT)/2_floorplan.odb
+
+grade-place: $(GRADE_SYNTH_NETLIST) $(WITHDRAWN)
+	$(MAKE) $(GRADE_LAYOUT_VARIABLES) $(GRADE_LAYOUT)/3_place.odb
+
+grade-cts: $(GRADE_SYNTH_NETLIST) $(WITHDRAWN)
+	$(MAKE) $(GRADE_LAYOUT_VARIABLES) $(GRADE_LAYOUT)/4_cts.odb
+
+grade-route: $(GRADE_SYNTH_NETLIST) $(WITHDRAWN)
+	$(MAKE) $(GRADE_LAYOUT_VARIABLES) $(GRADE_LAYOUT)/5_route.odb
+
+grade-layout: $(GRADE_SYNTH_NETLIST) $(WITHDRAWN)
+	$(MAKE) $(GRADE_LAYOUT_VARIABLES) $(GRADE_FINAL).gds
