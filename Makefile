@@ -109,6 +109,16 @@ $(SYNTH_DIR)/counts.sha256: $(SYNTH_JSON) FORCE
 $(SYNTH_COUNTS): $(SYNTH_DIR)/counts.sha256
 	$(COUNTS_COMMAND)
 
+# Release 1.0 must stay byte-identical to its sign-off while later grades share its flow scripts, so
+# its netlist, final DEF and views are compared with the digests of run 24's clean-clone build.
+RELEASE_1_0_REFERENCE = runs/r24_digests_1_0.txt
+RELEASE_1_0_CHECK = $(PYTHON) scripts/check_digests.py check --reference $(RELEASE_1_0_REFERENCE)
+
+.PHONY: check-1.0-netlist check-1.0-def check-1.0-selftest check-1.0-views reference-1.0
+
+check-1.0-netlist: $(SYNTH_NETLIST)
+	$(RELEASE_1_0_CHECK) --build $(BUILD) $(SYNTH_NETLIST)
+
 # equivalence of the synthesized netlist with the RTL
 EQ_LIBS = $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
 # $(1) the job's folder, $(2) the netlist, $(3) and $(4) the RTL and the synthesis stages when not 1.0's
@@ -161,9 +171,10 @@ CI_DIR = $(BUILD)/ci
 
 .PHONY: test model-test signoff-function signoff-early signoff-routed audit-place
 
-TESTS = model-test sim-rtl signoff-function synth eq eq-selftest audit-selftest check-copies check-copies-selftest \
+TESTS = model-test sim-rtl signoff-function synth check-1.0-netlist eq eq-selftest audit-selftest check-copies check-copies-selftest \
         place eq-place check-floorplan check-floorplan-selftest utilization audit-place signoff-early \
-        final-checks check-floorplan-band-selftest netlist-cones-selftest check-scan-shares-selftest scan-shift-selftest \
+        final-checks check-1.0-def check-1.0-selftest check-floorplan-band-selftest netlist-cones-selftest \
+        check-scan-shares-selftest scan-shift-selftest \
         netlist-four-state-selftest fault-campaign-netlist-selftest signoff-routed eco-test metal-test
 
 # make stops at the first failure, so reaching the end means every step passed
@@ -240,7 +251,7 @@ EQ_FINAL_DIR = $(BUILD)/eq_final
 
 .PHONY: signoff signoff-run final-checks eq-final
 
-signoff: signoff-run final-checks fault-campaign fault-campaign-netlist views views-selftest eco-signoff metal-signoff
+signoff: signoff-run final-checks fault-campaign fault-campaign-netlist views check-1.0-views views-selftest eco-signoff metal-signoff
 	@echo "signoff: the sign-off command and the project's checks finished on 1.0, 1.1 and 1.2; see $(SIGNOFF_OUT)/report.json, $(ECO_SIGNOFF_OUT)/report.json and $(METAL_SIGNOFF_OUT)/report.json"
 
 # SIGNOFF_RUN_ARGS=--record writes the run's figures to runs/signoff.csv, and --release applies
@@ -278,6 +289,36 @@ final-checks: $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_GDS) audit eq-final clock-re
 	$(PYTHON) scripts/check_copies.py $(FINAL_NETLIST)
 	$(PYTHON) scripts/check_floorplan.py $(FINAL_DEF)
 	$(PYTHON) scripts/utilization.py $(FINAL_DEF)
+
+check-1.0-def: $(FINAL_DEF)
+	$(RELEASE_1_0_CHECK) --build $(BUILD) $(FINAL_DEF)
+
+# The check must fail on a copy of the DEF with its first component moved by one unit, on a netlist
+# that is missing and on a reference with a line that it cannot read. The self-test follows
+# check-1.0-def, so the moved component is the copy's only difference from the reference.
+RELEASE_1_0_SELFTEST ?= $(BUILD)/release_1_0_selftest
+RELEASE_1_0_MOVE = awk '!moved && match($$0, /\+ PLACED \( [0-9]+/) { x = substr($$0, RSTART + 11, RLENGTH - 11); \
+  $$0 = substr($$0, 1, RSTART + 10) (x + 1) substr($$0, RSTART + RLENGTH); moved = 1 } { print }'
+
+check-1.0-selftest: check-1.0-def
+	rm -rf $(RELEASE_1_0_SELFTEST)
+	mkdir -p $(RELEASE_1_0_SELFTEST)/layout
+	$(RELEASE_1_0_MOVE) $(FINAL_DEF) > $(RELEASE_1_0_SELFTEST)/layout/6_final.def
+	test "$$(diff $(FINAL_DEF) $(RELEASE_1_0_SELFTEST)/layout/6_final.def | grep -c '^>')" = 1
+	{ cat $(RELEASE_1_0_REFERENCE); echo "file layout/6_final.def f9bbef82"; } > $(RELEASE_1_0_SELFTEST)/reference.txt
+	@if $(RELEASE_1_0_CHECK) --build $(RELEASE_1_0_SELFTEST) $(RELEASE_1_0_SELFTEST)/layout/6_final.def \
+	    > $(RELEASE_1_0_SELFTEST)/moved.log 2>&1; then \
+	  echo "check-1.0-selftest: the check passed a DEF with a moved component"; exit 1; fi
+	@grep "layout/6_final.def: SHA-256 differs" $(RELEASE_1_0_SELFTEST)/moved.log
+	@if $(RELEASE_1_0_CHECK) --build $(RELEASE_1_0_SELFTEST) $(RELEASE_1_0_SELFTEST)/synth/$(TOP).v \
+	    > $(RELEASE_1_0_SELFTEST)/missing.log 2>&1; then \
+	  echo "check-1.0-selftest: the check passed a missing netlist"; exit 1; fi
+	@grep "synth/$(TOP).v: missing" $(RELEASE_1_0_SELFTEST)/missing.log
+	@if $(PYTHON) scripts/check_digests.py check --reference $(RELEASE_1_0_SELFTEST)/reference.txt --build $(BUILD) \
+	    $(FINAL_DEF) > $(RELEASE_1_0_SELFTEST)/unread.log 2>&1; then \
+	  echo "check-1.0-selftest: the check passed a reference with a short digest"; exit 1; fi
+	@grep "cannot read line 'file layout/6_final.def f9bbef82'" $(RELEASE_1_0_SELFTEST)/unread.log
+	@echo "check-1.0-selftest: the check failed on the moved component, the missing netlist and the unread line, as it must"
 
 eq-final: $(FINAL_NETLIST) $(EQ_LIBS)
 	$(call eq_scan_command,$(EQ_FINAL_DIR),$(FINAL_NETLIST))
@@ -506,3 +547,19 @@ views-selftest: $(VIEWS)
 	  echo "views-selftest: the Liberty comparison passed a slower din_valid setup"; exit 1; fi
 	@grep "din_valid rise setup: model" $(VIEWS_SELFTEST)/liberty.log
 	@echo "views-selftest: the checks failed on each bad view, as they must"
+
+# The GDS writer puts the date in the file, so the GDS is compared by the digest of each layer of its
+# flattened top cell, which two clean-clone builds of 1.0 share. The manifest is left out: its GDS
+# line holds the dated file's SHA-256, and its other lines repeat those of the views compared here.
+RELEASE_1_0_VIEWS = $(filter-out $(VIEWS_DIR)/manifest.txt,$(VIEWS))
+
+check-1.0-views: $(VIEWS)
+	$(LAYOUT_GDS_PYTHON) scripts/check_digests.py --jobs 4 check --reference $(RELEASE_1_0_REFERENCE) --build $(BUILD) \
+	  --whole $(VIEWS_DIR) $(RELEASE_1_0_VIEWS)
+
+# make reference-1.0 REFERENCE_1_0_BUILD=<a 1.0 build folder> REFERENCE_1_0_RUN=<the run that made it>
+reference-1.0:
+	$(if $(and $(REFERENCE_1_0_BUILD),$(REFERENCE_1_0_RUN)),,$(error set REFERENCE_1_0_BUILD and REFERENCE_1_0_RUN))
+	$(LAYOUT_GDS_PYTHON) scripts/check_digests.py --jobs 4 write --build $(REFERENCE_1_0_BUILD) --out $(RELEASE_1_0_REFERENCE) \
+	  --header "generated by make reference-1.0 from the build folder of $(REFERENCE_1_0_RUN), do not edit" \
+	  $(patsubst $(BUILD)/%,$(REFERENCE_1_0_BUILD)/%,$(SYNTH_NETLIST) $(FINAL_DEF) $(RELEASE_1_0_VIEWS))
