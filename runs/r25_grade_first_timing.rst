@@ -63,12 +63,13 @@ Library views
 
 Run with ``constraints/func.sdc`` on the restricted views, the script found +0.139 ns, where the
 sign-off found +0.2326 ns. The difference is in the cell views. The restricted views are the kit's
-Liberty files, whose input pins have capacitance ranges up to about 17% over the nominal value,
-and the timer takes the top of the range on these paths (the net of ``input31903`` to an
-``sg13g2_inv_8`` reads 24.6 fF, against the sign-off's 21.1 fF). The sign-off's figures match the
-kit's views in the flow platform's folder (``$FLOW_HOME/platforms/ihp-sg13g2/lib``), where the
-ranges are closed to the nominal values. On those views the script comes within 4 ps of the
-sign-off, so the grade's figures below are taken on them. The restricted views give the flow's
+Liberty files, whose input pins carry capacitance ranges above their nominal values (the falling
+input of ``sg13g2_inv_8``: 20.7 fF nominal, up to 24.1 fF), and the timer takes the top of the
+range on these paths (the net of ``input31903`` reads 24.6 fF, against the sign-off's 21.1 fF).
+The sign-off's figures match the kit's views in the flow platform's folder
+(``$FLOW_HOME/platforms/ihp-sg13g2/lib``), where the ranges are closed to the nominal values and
+some delay tables differ as well. On those views the script comes within 4 ps of the sign-off, so
+the grade's figures below are taken on them. The restricted views give the flow's
 own reading, which is up to 114 ps more pessimistic than the sign-off on port paths and 32 ps on
 the SRAM reads.
 
