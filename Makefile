@@ -177,9 +177,20 @@ TESTS = model-test sim-rtl signoff-function synth check-1.0-netlist eq eq-selfte
         check-scan-shares-selftest scan-shift-selftest \
         netlist-four-state-selftest fault-campaign-netlist-selftest signoff-routed eco-test metal-test
 
-# make stops at the first failure, so reaching the end means every step passed
-test: $(TESTS)
-	@echo "test: $(words $(TESTS)) passed, 0 failed"
+# The releases' tests run in order, and the grade's in a make of its own beside them, whose log is
+# shown at the end. make stops at the first failure, so reaching the end means every step passed.
+GRADE_TEST_LOG = $(CI_DIR)/grade_test.log
+
+test:
+	@mkdir -p $(CI_DIR)
+	@$(MAKE) grade-test > $(GRADE_TEST_LOG) 2>&1 & grade=$$!; \
+	$(MAKE) $(TESTS); status=$$?; \
+	wait $$grade; grade_status=$$?; \
+	echo "grade-test: last lines of $(GRADE_TEST_LOG)"; tail -n 40 $(GRADE_TEST_LOG); \
+	if [ $$status -ne 0 ] || [ $$grade_status -ne 0 ]; then \
+	  echo "test: failed, the releases' tests with exit $$status and the grade's with exit $$grade_status"; exit 1; \
+	fi
+	@echo "test: $(words $(TESTS) grade-test) passed, 0 failed"
 
 model-test:
 	$(MAKE) -C model all
@@ -238,7 +249,7 @@ check-copies-selftest: $(SYNTH_NETLIST)
 	$(PYTHON) scripts/check_copies.py $(SYNTH_NETLIST) --selftest $(BUILD)/copies
 
 # equivalence of a netlist with stitched scan chains, held in functional mode, with the RTL
-eq_scan_command = rm -f $(1)/verdict.txt; $(call eq_job_command,$(1),$(2)) --scan-enable scan_en --scan-output scan_out
+eq_scan_command = rm -f $(1)/verdict.txt; $(call eq_job_command,$(1),$(2),$(3),$(4)) --scan-enable scan_en --scan-output scan_out
 EQ_PLACE_DIR = $(BUILD)/eq_place
 
 eq-place: $(LAYOUT_DIR)/3_place.v

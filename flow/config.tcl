@@ -115,6 +115,9 @@ set tie_pins {*/sg13g2_tielo/L_LO */sg13g2_tiehi/L_HI}
 set tie_separation 0.0
 set place_slack_target -0.32
 set load_placed_registers {u_seq.u_control_[ab].mix_select*}
+set pin_placed_ports {}
+set pin_placed_depth 8
+set pin_placed_inset 12.0
 set setup_margin 0.0
 set slew_margin 10
 set cap_margin 10

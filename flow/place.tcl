@@ -75,6 +75,61 @@ if {$moved_registers == 0} {
 puts "registers placed by their loads: $moved_registers"
 step_done load_placement
 
+# The cone of an output port back to its registers, the registers included, is moved beside the
+# port's pin, so that the port's window pays for the gates and not for a wire across the die.
+proc port_cone {iterm depth} {
+  set inst [$iterm getInst]
+  if {[lsearch -exact $::scan_masters [[$inst getMaster] getName]] >= 0} {
+    return [list $inst]
+  }
+  if {$depth == 0} {
+    error "[$inst getName] is more than $::pin_placed_depth gates from a register"
+  }
+  set cone [list $inst]
+  foreach input [$inst getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$input getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        lappend cone {*}[port_cone $driver [expr {$depth - 1}]]
+      }
+    }
+  }
+  return [lsort -unique $cone]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set inset [expr {round($pin_placed_inset * $dbu)}]
+foreach port_name $pin_placed_ports {
+  set bterm [$block findBTerm $port_name]
+  if {$bterm eq "NULL"} {
+    error "no port $port_name"
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  set cone {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set cone [port_cone $iterm $pin_placed_depth]
+    }
+  }
+  set registers 0
+  foreach inst $cone {
+    $inst setLocation $x $y
+    if {[lsearch -exact $scan_masters [[$inst getMaster] getName]] >= 0} {
+      incr registers
+    }
+  }
+  if {$registers == 0} {
+    error "no register drives $port_name"
+  }
+  puts "cells placed beside $port_name: [llength $cone], $registers of them registers"
+}
+step_done pin_placement
+
 # the scan ports are held by case analysis in the functional mode, which would leave them unbuffered
 estimate_parasitics -placement
 with_scan_ports_free {

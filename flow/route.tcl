@@ -128,6 +128,9 @@ estimate_parasitics -global_routing
 report_scenes global_repair $timing_report
 step_done global_repair
 
+report_checks -path_delay max -scenes func_slow -group_path_count 20 -format end > $layout_dir/reports/global_paths.rpt
+report_checks -path_delay max -scenes func_slow -format full_clock_expanded -fields {fanout cap slew} >> $layout_dir/reports/global_paths.rpt
+
 # detailed routing starts only close to timing
 set worst [worst_slack -max]
 if {$worst < $route_slack_limit} {

@@ -396,6 +396,71 @@ dict for {first second} $first_stages {
   }
 }
 
+# A register of the late group at a chain's end would put the port budgets on its late clock, so
+# the nearest flop of the domain that can leave its place takes the end, from any chain.
+proc late_register {inst} {
+  foreach pattern $::late_registers {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc link_ok {previous next} {
+  return [expr {$previous eq "" || $next eq "" || ![joins_shares [share_class $previous] [share_class $next]]}]
+}
+
+set late_ends 0
+for {set c 0} {$c < [llength $chains]} {incr c} {
+  foreach end {0 end} {
+    lassign [lindex $chains $c] root order
+    set end_inst [lindex $order $end]
+    if {![late_register $end_inst]} {
+      continue
+    }
+    lassign [center $end_inst] end_x end_y
+    set best ""
+    for {set d 0} {$d < [llength $chains]} {incr d} {
+      lassign [lindex $chains $d] donor_root donor
+      if {$donor_root ne $root} {
+        continue
+      }
+      for {set at 0} {$at < [llength $donor]} {incr at} {
+        set inst [lindex $donor $at]
+        if {[late_register $inst] || ($d == $c && $inst eq [lindex $order [expr {$end eq "0" ? "end" : 0}]])} {
+          continue
+        }
+        set ok [expr {$end eq "0" ? [link_ok $inst $end_inst] : [link_ok $end_inst $inst]}]
+        if {!$ok || ![link_ok [lindex $donor $at-1] [lindex $donor $at+1]]} {
+          continue
+        }
+        # the donor's own ends stay off the late group too
+        if {($at == 0 && [late_register [lindex $donor 1]]) || ($at == [llength $donor] - 1 && [late_register [lindex $donor end-1]])} {
+          continue
+        }
+        lassign [center $inst] x y
+        set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $d $at]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "no flop can take the end of a $root chain from [$end_inst getName]"
+    }
+    lassign $best distance d at
+    set donor [lindex $chains $d 1]
+    set inst [lindex $donor $at]
+    set chains [lreplace $chains $d $d [list $root [lreplace $donor $at $at]]]
+    set order [lindex $chains $c 1]
+    set order [expr {$end eq "0" ? [linsert $order 0 $inst] : [linsert $order end $inst]}]
+    set chains [lreplace $chains $c $c [list $root $order]]
+    incr late_ends
+  }
+}
+puts "scan: $late_ends chain ends taken from late registers"
+
 # every chain within its limit, and no link between two share classes
 set micron [$block getDbUnitsPerMicron]
 foreach chain $chains {

@@ -13,6 +13,8 @@ set channel 130.0
 # placement
 # within 5% of the period before the tree is built
 set place_slack_target -0.29
+# the alarm's three copies and their vote, beside the south pin
+set pin_placed_ports {alarm}
 
 # clock tree, routing and finish
 # The grade's flow runs beside 1.0's in CI, so the two stay within the machine's cores.

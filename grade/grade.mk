@@ -96,3 +96,26 @@ grade-route: $(GRADE_SYNTH_NETLIST) $(WITHDRAWN)
 
 grade-layout: $(GRADE_SYNTH_NETLIST) $(WITHDRAWN)
 	$(MAKE) $(GRADE_LAYOUT_VARIABLES) $(GRADE_FINAL).gds
+
+# what CI runs of the grade, in a make of its own beside 1.0's tests, with restricted libraries of
+# its own so that neither make rebuilds the other's: the bench at 5.88 ns, synthesis, the flow to
+# the final database, the early and routed sign-off checks, and the final netlist's equivalence
+GRADE_LIB_VARIABLES = LIB_DIR=$(GRADE_DIR)/lib LAYOUT_LIB_DIR=$(GRADE_DIR)/lib
+GRADE_EQ_FINAL_DIR = $(GRADE_DIR)/eq_final
+
+.PHONY: grade-test grade-ci grade-early grade-routed grade-eq-final
+
+grade-test:
+	$(MAKE) $(GRADE_LIB_VARIABLES) grade-ci
+
+grade-ci: grade-function grade-synth grade-layout grade-early grade-routed grade-eq-final
+
+grade-early: grade-place
+	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_LAYOUT)/3_place.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/grade_early
+
+grade-routed: grade-layout
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack -j $(SIGNOFF_JOBS) \
+	  --out $(CI_DIR)/grade_routed
+
+grade-eq-final: grade-layout
+	$(call eq_scan_command,$(GRADE_EQ_FINAL_DIR),$(GRADE_FINAL).v,$(GRADE_RTL),$(GRADE_SYNTH_DIR)/stages)
