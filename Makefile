@@ -262,8 +262,9 @@ EQ_FINAL_DIR = $(BUILD)/eq_final
 
 .PHONY: signoff signoff-run final-checks eq-final
 
-signoff: signoff-run final-checks fault-campaign fault-campaign-netlist views check-1.0-views views-selftest eco-signoff metal-signoff
-	@echo "signoff: the sign-off command and the project's checks finished on 1.0, 1.1 and 1.2; see $(SIGNOFF_OUT)/report.json, $(ECO_SIGNOFF_OUT)/report.json and $(METAL_SIGNOFF_OUT)/report.json"
+signoff: signoff-run final-checks fault-campaign fault-campaign-netlist views check-1.0-views views-selftest eco-signoff metal-signoff \
+         grade-signoff
+	@echo "signoff: the sign-off command and the project's checks finished on 1.0, 1.1, 1.2 and the 170 MHz grade; see $(SIGNOFF_OUT)/report.json, $(ECO_SIGNOFF_OUT)/report.json, $(METAL_SIGNOFF_OUT)/report.json and $(GRADE_SIGNOFF_OUT)/report.json"
 
 # SIGNOFF_RUN_ARGS=--record writes the run's figures to runs/signoff.csv, and --release applies
 # the release bars

@@ -176,7 +176,7 @@ $(LAYOUT_DIR)/route.png: $(LAYOUT_DIR)/5_route.def flow/route_picture.tcl
 	  || { tail -20 $(LAYOUT_DIR)/logs/route_picture.log; exit 1; }
 
 $(LAYOUT_DIR)/reports/clock_report.sum: $(LAYOUT_DIR)/6_final.odb FORCE
-	@sha256sum $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.spef scripts/clock_report.py flow/config.tcl \
+	@sha256sum $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.spef scripts/clock_report.py flow/config.tcl $(LAYOUT_SETTINGS) \
 	  $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_MACRO_VIEWS) $(LAYOUT_LIB_DIR)/* > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 

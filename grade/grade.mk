@@ -119,3 +119,65 @@ grade-routed: grade-layout
 
 grade-eq-final: grade-layout
 	$(call eq_scan_command,$(GRADE_EQ_FINAL_DIR),$(GRADE_FINAL).v,$(GRADE_RTL),$(GRADE_SYNTH_DIR)/stages)
+
+# the whole sign-off of the grade, after 1.2's in make signoff, since one runs at a time; the grade
+# is built in a make of its own with its own restricted libraries, as in CI
+GRADE_SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)_170
+
+.PHONY: grade-built grade-signoff grade-signoff-run grade-checks grade-views grade-picture
+
+grade-built:
+	$(MAKE) $(GRADE_LIB_VARIABLES) grade-synth grade-layout
+
+grade-signoff-run: grade-built $(GRADE_STAMP) $(if $(filter signoff,$(MAKECMDGOALS)),| metal-signoff-run)
+	signoff run $(GRADE_SIGNOFF_CONFIG) -j 12 --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_RUN_ARGS)
+
+grade-signoff: grade-signoff-run grade-checks grade-fault-campaign grade-fault-campaign-netlist \
+               grade-fault-campaign-netlist-selftest grade-views grade-picture
+	@echo "grade-signoff: the sign-off of the grade and the project's checks on it finished; see $(GRADE_SIGNOFF_OUT)/report.json"
+
+# the project's checks on the grade's final layout, by 1.0's recipes, with the alarm cause flip-flop
+# in the scan share self-test as for 1.1 and 1.2
+GRADE_CHECK_VARIABLES = BUILD=$(GRADE_DIR)/checks FINAL_NETLIST=$(GRADE_FINAL).v FINAL_DEF=$(GRADE_FINAL).def \
+  FINAL_GDS=$(GRADE_FINAL).gds RTL="$(GRADE_RTL)" SYNTH_STAGES=$(GRADE_SYNTH_DIR)/stages \
+  SCAN_SHARES_SCRIPT=$(GRADE_SRC)/scripts/check_scan_shares.py NETLIST_TB=$(GRADE_SRC)/tb/netlist/chirk_netlist_tb.sv \
+  $(GRADE_LAYOUT_VARIABLES) LAYOUT_LIB_DIR=$(GRADE_DIR)/lib
+
+grade-checks: grade-built $(GRADE_STAMP)
+	$(MAKE) $(GRADE_CHECK_VARIABLES) final-checks $(ECO_SCAN_SHARES_SELFTEST)
+
+# hand-off views of the grade, from its own database with its own constraints, by 1.0's recipe
+grade-views: grade-built
+	$(MAKE) $(GRADE_LIB_VARIABLES) $(GRADE_LAYOUT_VARIABLES) SDC_FUNC=$(GRADE_SDC) VIEWS_LAYOUT_DIR=$(GRADE_LAYOUT) \
+	  VIEWS_DIR=$(GRADE_DIR)/views VIEWS_WORK=$(GRADE_DIR)/views_work views views-selftest
+
+grade-picture: grade-built
+	$(MAKE) $(GRADE_LAYOUT_VARIABLES) $(GRADE_LAYOUT)/route.png
+
+# The grade's fault campaigns are 1.2's, run with the copy's scripts on its RTL, fault benches and
+# target list, and on its final netlist.
+GRADE_FAULT_TARGETS = grade-fault-campaign grade-fault-campaign-netlist grade-fault-campaign-netlist-selftest
+
+$(GRADE_FAULT_TARGETS): METAL_FAULT_SCRIPTS = $(abspath $(GRADE_SRC))/scripts
+$(GRADE_FAULT_TARGETS): FAULT_RTL = $(abspath $(GRADE_SRC))/rtl
+$(GRADE_FAULT_TARGETS): FAULT_TESTS = $(abspath $(GRADE_SRC))/tests/fault
+$(GRADE_FAULT_TARGETS): FAULT_TARGET_LIST = $(abspath $(GRADE_SRC))/scripts/fault_targets.py
+$(GRADE_FAULT_TARGETS): FAULT_ALARM_CAUSE = --alarm-cause --bare-clear
+$(GRADE_FAULT_TARGETS): FAULT_BUILD = $(abspath $(GRADE_DIR))/fault
+$(GRADE_FAULT_TARGETS): FAULT_NETLIST = $(GRADE_FINAL).v
+$(GRADE_FAULT_TARGETS): FAULT_NETLIST_BUILD = $(abspath $(GRADE_DIR))/fault_netlist
+
+.PHONY: $(GRADE_FAULT_TARGETS)
+
+grade-fault-campaign: $(GRADE_STAMP)
+	$(METAL_FAULT_COMMAND)
+
+grade-fault-campaign-netlist: $(GRADE_STAMP) grade-built
+	$(FAULT_NETLIST_TOOL_CHECK)
+	$(METAL_FAULT_NETLIST_COMMAND) $(FAULT_NETLIST_OPTIONS) \
+	  $(if $(wildcard $(FAULT_BUILD)/results.tsv),--compare $(FAULT_BUILD)/results.tsv)
+
+# dout_fault tied low in a copy of the netlist
+grade-fault-campaign-netlist-selftest: $(GRADE_STAMP) grade-built
+	$(FAULT_NETLIST_TOOL_CHECK)
+	$(METAL_FAULT_NETLIST_COMMAND) --selftest --only 'u_seq\.u_control_[ab]\.busy$$' --points r5p9

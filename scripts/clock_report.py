@@ -147,6 +147,39 @@ foreach clock [all_clocks] {{
   }}
   set skew [expr {{[dict exists $skews $name] ? [dict get $skews $name] : "-"}}]
   puts "CLOCK\t$name\t$count\t$least\t[expr {{$total / $count}}]\t$most\t$skew\t$worst_slew\t$worst_pin\t[dict size $tree]\t$limit\t$over"
+
+  # the registers that the clock tree stage clocks late, against the clock's other registers
+  foreach {{group patterns}} [list late $::late_registers] {{
+    if {{[llength $patterns] == 0}} {{
+      continue
+    }}
+    set inside {{}}
+    set outside {{}}
+    dict for {{pin_name pin}} $sinks {{
+      set arrival [get_property $pin arrival_max_rise]
+      if {{$arrival eq "" || $arrival > 1e20}} {{
+        continue
+      }}
+      set cell [string map {{\\ {{}}}} [get_full_name [get_cells -of_objects $pin]]]
+      set member 0
+      foreach pattern $patterns {{
+        if {{[string match $pattern $cell]}} {{
+          set member 1
+        }}
+      }}
+      if {{$member}} {{
+        lappend inside $arrival
+      }} else {{
+        lappend outside $arrival
+      }}
+    }}
+    if {{[llength $inside] == 0}} {{
+      puts "GROUP\t$group\t$name\t0\t-\t-\t-\t-"
+      continue
+    }}
+    set others [expr {{[llength $outside] ? [tcl::mathop::+ {{*}}$outside] / [llength $outside] : "-"}}]
+    puts "GROUP\t$group\t$name\t[llength $inside]\t[tcl::mathfunc::min {{*}}$inside]\t[expr {{[tcl::mathop::+ {{*}}$inside] / [llength $inside]}}]\t[tcl::mathfunc::max {{*}}$inside]\t$others"
+  }}
 }}
 """
 
@@ -160,13 +193,16 @@ def run_session(timer, config, def_file, spef, speed, sdc_files, threads, work, 
         status = subprocess.run([timer, "-no_init", "-exit", str(script)], stdout=out, stderr=subprocess.STDOUT).returncode
     clocks = []
     overs = []
+    members = []
     for line in log.read_text().splitlines():
         fields = line.split("\t")
         if fields[0] == "CLOCK" and len(fields) == 12:
             clocks.append(fields[1:])
         elif fields[0] == "OVER" and len(fields) == 5:
             overs.append(fields[1:])
-    return status, clocks, overs, log
+        elif fields[0] == "GROUP" and len(fields) == 8:
+            members.append(fields[1:])
+    return status, clocks, overs, members, log
 
 
 def number(text, scale=1.0, digits=3):
@@ -226,7 +262,7 @@ def main():
     lines.append("")
     lines.append(header)
     for mode, corner in sessions:
-        status, clocks, overs, log = results[(mode, corner)]
+        status, clocks, overs, members, log = results[(mode, corner)]
         if status != 0 or not clocks:
             failures.append(f"{mode} {corner}: the timer failed or reported no clock, see {log}")
             continue
@@ -243,6 +279,23 @@ def main():
                 failures.append(f"{mode} {corner}: clock {name} over its slew limit of {float(mine[0][3]):.3f} ns "
                                 f"at {len(mine)} pins, the worst:")
                 failures.extend(f"  {pin} {float(slew):.3f} ns" for _, pin, slew, _ in mine[:10])
+    if any(results[session][3] for session in sessions):
+        lines.append("")
+        lines.append("The late group's arrival at its register clock pins, and its offset from the mean of the clock's")
+        lines.append("other registers.")
+        lines.append("")
+        lines.append(f"{'mode':<7} {'corner':<6} {'group':<10} {'clock':<10} {'sinks':>6} {'min':>7} {'mean':>7} "
+                     f"{'max':>7} {'others':>7} {'offset':>7}")
+        for mode, corner in sessions:
+            found = {}
+            for group, clock, count, least, mean, most, others in results[(mode, corner)][3]:
+                found[group] = found.get(group, 0) + int(count)
+                if int(count) == 0:
+                    continue
+                offset = "-" if others == "-" else f"{float(mean) - float(others):.3f}"
+                lines.append(f"{mode:<7} {corner:<6} {group:<10} {clock:<10} {count:>6} {number(least):>7} "
+                             f"{number(mean):>7} {number(most):>7} {number(others):>7} {offset:>7}")
+            failures.extend(f"{mode} {corner}: the {name} group holds no clocked register" for name, n in found.items() if n == 0)
     limited = [c for (mode, corner) in sessions for c in results[(mode, corner)][1] if c[9]]
     lines.append("")
     if not limited:
