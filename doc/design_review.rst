@@ -317,3 +317,97 @@ five findings and their covers:
        1.1's RTL and final netlist (``make metal-fault-clear-selftest`` and its netlist variant).
        The listed limit itself is shown by the alarm cause bench's limit case. The campaigns do not
        flip ALARM_CAUSE (its bits are data targets), so they cannot reach the limit.
+
+Release 2.0 (170 MHz grade)
+---------------------------
+
+The plan of the 170 MHz grade, a second implementation of release 1.2's function with ``core_clk``
+at 5.88 ns, was reviewed in the same way before it was carried out. Its seven findings and their
+covers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G-1
+     - The grade's outline was not tied to the grade's cells, so its routed utilization could fall
+       outside the band of 61 to 63% that the floorplan check holds.
+     - serious
+     - The floorplan stage sizes the core from the grade's synthesized netlist (flops at their scan
+       twins, 1,752,514 um2, times 1.0's growth of 1.155, plus 1,074,474 um2 of macros) at 62.0%,
+       which gives a die of 2,765.28 x 1,844.64 um (5.101 mm2, aspect 1.499). The channels are
+       130 um, because at 120 um the global route after repair ran one track short at the mouth of
+       the south band's east gap.
+     - The floorplan and utilization checks on the grade's final layout (``grade-checks`` in
+       ``make signoff``): 62.03% routed (run 26).
+   * - G-2
+     - The SRAM read offset was derived from the Liberty views alone, and a latency set on the
+       registers' clock pins is only a figure for placement, since the tree builder does not build
+       it, so the offset would never exist in the layout.
+     - serious
+     - The offset comes from release 1.2's signed-off read path (bank 4 into ``bank_word[39]``,
+       -0.337 ns at 5.88 ns, so at least 0.354 ns, planned 0.45 ns), and the clock tree stage
+       builds it as a delay cell and a buffer on each leaf of the 736 late registers (99 leaves).
+     - The clock report's late group on the routed grade: 0.789 ns after the other ``core_clk``
+       registers at the slow corner and 0.340 ns at the fast corner, and the SRAM read class at
+       sign-off (run 26).
+   * - G-3
+     - The grade changes flow scripts that release 1.0 also runs, and nothing in CI shows that 1.0
+       still builds as released.
+     - medium
+     - ``runs/r24_digests_1_0.txt`` holds the SHA-256 of 1.0's synthesized netlist, final DEF and
+       hand-off views from run 24. ``make test`` compares the netlist and the DEF once they are
+       made (``check-1.0-netlist``, ``check-1.0-def``), and ``make signoff`` compares the views
+       (``check-1.0-views``), the GDS by the digest of each layer, since its writer puts the date in
+       the file.
+     - ``check-1.0-selftest`` fails the check on a DEF with one component moved, a missing netlist
+       and an unreadable reference line. A 1.0 built with ``place_density`` 0.61 failed
+       ``check-1.0-def`` (DEF ``7e351e3d...`` against ``f9bbef82...``).
+   * - G-4
+     - The plan gave the port windows on mixed bases, and ``key_valid`` ends at the enable of a
+       clock gate (``u_write_gate``), whose clock arrives ahead of the register mean from which the
+       budgets count.
+     - small
+     - Every window is the period less the budget less the 0.2 ns setup uncertainty
+       (``doc/interface.rst``). ``grade/din_take.patch`` fixes the ``din_valid`` and ``din_beat``
+       enable fanout at its source, and ``key_valid`` is measured.
+     - Sign-off (run 26): ``din_valid`` and ``din_beat`` +0.164 ns, ``din_data`` +0.279 ns,
+       ``key_valid`` +0.373 ns. Run 25 had 365 failing endpoints behind
+       ``din_valid`` and ``din_beat`` on 1.2's layout.
+   * - G-5
+     - The crossing bounds and the ``core_rst_n`` bound are set to one ``core_clk`` period and
+       shrink with it, but were not a path class of their own.
+     - small
+     - ``scripts/path_classes.py`` names both classes.
+     - Run 25: crossings +3.61 ns and ``core_rst_n`` +1.94 ns on 1.2's layout at 5.88 ns. Run 26:
+       +3.878 and +2.798 ns at sign-off.
+   * - G-6
+     - Hold with the clock offset was to be checked at the fast corner only, although the built
+       offset is larger at the slow corner (0.789 ns against 0.340 ns, run 26).
+     - small
+     - Hold is checked at both corners, and the scan links into the late registers are repaired
+       for hold in the shift mode.
+     - The sign-off's hold check of both modes at both corners (run 26).
+   * - G-7
+     - The number of paths that fail at 5.88 ns could be read from release 1.2's layout before
+       anything of the grade was built, and the plan did not read it.
+     - small
+     - Release 1.2's routed database was timed at 5.88 ns on the sign-off's parasitics, and every
+       failing endpoint was sorted by path class (``flow/period_timing.tcl``,
+       ``scripts/path_classes.py``).
+     - Run 25: 883 endpoints in three classes (SRAM read 517, ``din_valid`` and ``din_beat`` 365,
+       ``alarm`` 1), WNS -0.341 ns, TNS -75.687 ns. The classifier's self-test stops on four bad
+       inputs.
+
+``make test`` runs the grade's tests (``grade-test``) in a make of its own beside the releases'
+tests: the sign-off's lock, design and bench checks with the grade's bench at 5.88 ns, synthesis,
+the flow to the final database, the sign-off's early check on the placement and its routed-design
+checks, and the equivalence of the final netlist with the grade's RTL. The time that this adds to
+CI is measured in run 26. ``make signoff`` runs the whole sign-off of the grade after 1.2's
+(``grade-signoff``), with the project's checks on its final layout, the equivalence of its final
+netlist, both fault campaigns and its hand-off views.

@@ -8,7 +8,8 @@ seen at the ports and registers, and it is the reference for the testbench.
 The chapter describes release 1.0. Release 1.1 adds one register, ALARM_CAUSE, reads version 2 in
 ID and holds the alarm in three flip-flops; the section `Release 1.1`_ gives these changes. Release
 1.2 lets ALARM_CLEAR take effect only while ALARM_CAUSE is 0 and reads version 3 in ID (section
-`Release 1.2`_). Every other statement holds for all three releases.
+`Release 1.2`_). Release 2.0 is release 1.2 at 170 MHz, and the section `Release 2.0`_ gives its
+port timing. Every other statement holds for all four releases.
 
 Encoding
 --------
@@ -44,7 +45,7 @@ of its clock.
      - in
      - 1
      -
-     - datapath clock, 155 MHz
+     - datapath clock, 155 MHz (170 MHz in release 2.0)
    * - ``core_rst_n``
      - in
      - 1
@@ -581,3 +582,65 @@ With ``test_mode`` high every clock gate is open and every reset synchronizer pa
 straight through. With ``scan_en`` high the flip-flops form S chains from ``scan_in[i]`` to
 ``scan_out[i]``, each chain in one clock domain and no longer than 600 flip-flops. The chain order is
 written by the layout flow.
+
+Release 2.0
+-----------
+
+Release 2.0 runs ``core_clk`` at 170 MHz (5.88 ns). Its function, register map and ID (version 3)
+are those of release 1.2, and so are the schedule and every figure in cycles: one block every 100
+cycles with both slots busy (217.6 Mb/s at 170 MHz) and 203 cycles from the last input beat to
+output beat 0. The port budgets keep their values in ns, so only the time left inside the block
+changes.
+
+Each budget is the share of the period that lies outside the block, before the pin for an input and
+after it for an output, counted from the mean clock arrival at the block's registers
+(``doc/integration.rst``). The window is what remains for the path inside the block: the period less
+the budget less the setup uncertainty of 0.2 ns. Every minimum delay is 0, and the hold uncertainty
+is 0.05 ns. The figures are those of the slow corner with 5% derates.
+
+.. list-table:: Port timing in functional mode
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget (ns)
+     - window at 170 MHz (ns)
+     - window at 155 MHz (ns)
+   * - ``din_*`` inputs, ``din_ready``
+     - core_clk
+     - 2.9
+     - 2.78
+     - 3.35
+   * - ``key_*`` inputs, ``key_ready``
+     - core_clk
+     - 3.2
+     - 2.48
+     - 3.05
+   * - ``alarm``
+     - core_clk
+     - 3.2
+     - 2.48
+     - 3.05
+   * - ``dout_*`` outputs
+     - core_clk
+     - 2.6
+     - 3.08
+     - 3.65
+   * - ``test_mode``, ``scan_en``
+     - core_clk
+     - 30% of the period (1.764 at 170 MHz, 1.935 at 155 MHz)
+     - 3.916
+     - 4.315
+   * - ``cfg_*`` inputs, ``cfg_ack``, ``cfg_rdata``
+     - cfg_clk
+     - 9
+     - 10.8
+     - 10.8
+   * - ``trng_valid``, ``trng_data``
+     - trng_clk
+     - 18
+     - 23.46
+     - 23.46
+
+``cfg_clk`` (50 MHz), ``trng_clk`` (24 MHz) and the scan shift mode (every chain at 25 MHz, 12 ns
+budgets) are unchanged.

@@ -2,9 +2,10 @@ Specification
 =============
 
 Chirk-AES is a masked AES-128 encryption coprocessor with fault detection for a secure element. It
-is one flat block, ``chirk_aes``, on IHP SG13G2 at 155 MHz. Two blocks run at once in two slots, and
-every byte of the datapath is held as two replicated sets of two shares, which gives first-order
-masking and detects any single fault. The ports and registers are given in :doc:`interface`.
+is one flat block, ``chirk_aes``, on IHP SG13G2 at 155 MHz, and at 170 MHz in release 2.0 (section
+`170 MHz grade`_). Two blocks run at once in two slots, and every byte of the datapath is held as
+two replicated sets of two shares, which gives first-order masking and detects any single fault. The
+ports and registers are given in ``doc/interface.rst``.
 
 The masking scheme follows the inner-product encoding with fault detection (IPM-FD) of the paper
 *A Masked Processing Unit for IPM-FD* (sections II-A and III-B), at two shares per set and two sets.
@@ -444,3 +445,249 @@ of the entropy FIFO. The crossings between the three domains are these.
 
 The toggles and pointers cross in three stages and the reset views in two, so that a change caused by
 a reset never arrives before the reset itself, whatever the synchronizers' latency.
+
+170 MHz grade
+-------------
+
+Release 2.0 is release 1.2's function with ``core_clk`` at 5.88 ns (170 MHz). The schedule and
+every cycle count above hold unchanged, so a block takes 100 cycles with both slots busy
+(217.6 Mb/s at 170 MHz) and output beat 0 follows the last input beat by 203 cycles. The grade is a
+second implementation. It is synthesized and laid out anew from 1.2's sources, with
+``grade/din_take.patch`` applied after the patches of 1.1 and 1.2, under the constraints
+``constraints/func_170.sdc`` and the flow settings ``flow/settings_170.tcl``, which are read over
+``flow/config.tcl``. The constraints differ from ``constraints/func.sdc`` in ``core_period`` alone.
+
+Timing figures in this section are taken at the slow corner (1.08 V, 125 C) with 5% derates and
+0.2 ns setup uncertainty, unless a corner is named.
+
+Period and port windows
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets keep their 155 MHz values in ns, so the window left to the block shrinks by the
+full 0.57 ns of the shorter period. A port's window is the period less its budget less the setup
+uncertainty, for inputs and outputs alike. ``cfg_clk``, ``trng_clk`` and the scan shift mode are
+those of the 155 MHz design.
+
+.. list-table:: ``core_clk`` ports at 5.88 ns
+   :header-rows: 1
+
+   * - ports
+     - budget (ns)
+     - window (ns)
+   * - ``din_*`` inputs, ``din_ready``
+     - 2.9
+     - 2.78
+   * - ``key_*`` inputs, ``key_ready``
+     - 3.2
+     - 2.48
+   * - ``alarm``
+     - 3.2
+     - 2.48
+   * - ``dout_*`` outputs
+     - 2.6
+     - 3.08
+
+Outline
+~~~~~~~
+
+The floorplan stage sizes the core from the grade's synthesized netlist by the rule of
+``doc/floorplan.rst``: every flip-flop at the area of its scan twin, times the growth of 1.155 that
+release 1.0 measured from synthesis to the routed design, plus the macros. The grade's die is held
+to the 7 mm2 ceiling and not to 5.05 mm2, so it is sized at 62.0%, the middle of the band, rather
+than at 1.0's 62.6%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - source
+   * - cells, synthesized at 5.88 ns
+     - 81,877 with the 12 macros, 14,835 of them flip-flops (1.2 at 6.45 ns: 81,853)
+     - synthesis, run 26
+   * - area, synthesized at 5.88 ns
+     - 2,611,178 um2 with the macros, of which 1,536,704 um2 logic (1.2 at 6.45 ns: 2,606,704 um2)
+     - synthesis, run 26 (``build/grade/synth/counts.txt``)
+   * - cell area, flops as scan twins
+     - 1,752,514 um2
+     - floorplan stage, run 26
+   * - with growth 1.155
+     - 2,024,154 um2
+     - floorplan stage, run 26
+   * - macros
+     - 1,074,474 um2
+     - floorplan stage, run 26
+   * - core target at 62.0%
+     - 4,997,788 um2
+     - floorplan stage, run 26
+   * - core
+     - 2,745.12 x 1,821.96 um
+     - floorplan stage, run 26
+   * - die
+     - 2,765.28 x 1,844.64 um, 5.101 mm2, aspect 1.499
+     - floorplan stage, run 26
+   * - routed utilization
+     - 62.03% (band 61 to 63%)
+     - floorplan check, run 26
+
+The die is 16.32 um wider and 11.34 um taller than the 155 MHz die (2,748.96 x 1,833.30 um). The
+macros stand in 1.0's two bands, placed by the same query (``flow/macros.tcl``) with their pin
+edges facing the channel between the two rows of a band. That channel is 130 um in the grade,
+10 um more than in 1.0, because with 120 um the global route after repair ran one track short at
+the mouth of the south band's east gap column, where the bank registers and the late group's clock
+cells (below) crowd the channel. The pins keep their sides, layers and order and are spread over
+the new edges (``doc/integration.rst``).
+
+SRAM read offset
+~~~~~~~~~~~~~~~~
+
+The read from a key bank into its bank register is the longest path of the design, because the
+macro's clock-to-output takes most of the period. Release 1.0's clock tree already clocks each macro
+one stage ahead of its registers where the slew allows, and puts a buffer at the macro's clock pin
+(``clkbuf_macro``) where it does not. At 5.88 ns that is not enough, so the registers that take the
+read data of the banks and the pool are clocked later than the other ``core_clk`` registers.
+
+The offset is derived from release 1.2's signed-off read path, bank 4 into ``bank_word[39]`` in
+``build/signoff/chirk_aes_metal/timing/func/slow_1p08V_125C/setup.rpt`` (run 24). The macro of
+that bank is clocked through ``clkbuf_macro``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value (ns)
+   * - clock arrival at the macro's ``A_CLK``
+     - 2.067
+   * - clock-to-output of the macro
+     - 5.469
+   * - data arrival at ``bank_word[39]``
+     - 7.696
+   * - capture clock arrival at ``bank_word[39]``, after the edge
+     - 1.884
+   * - setup of the register
+     - 0.331
+   * - setup uncertainty
+     - 0.2
+   * - slack at 6.45 ns
+     - +0.2326
+   * - slack at 5.88 ns
+     - -0.337
+
+The capture clock is timed with the early derate, so the delay added to it must be at least
+0.337 x 1.05 = 0.354 ns on top of 1.0's tree. With a margin of 0.1 ns the planned offset is
+0.45 ns (``late_clock_offset``). Placement times the late registers with that latency on their clock
+pins (``flow/place.tcl``). The tree builder does not build a latency that is set on pins, so after
+the tree the clock tree stage puts a delay cell (``sg13g2_dlygate4sd3_1``) and a buffer
+(``sg13g2_buf_4``) in front of the late registers on each leaf that clocks them (``flow/cts.tcl``).
+The late group holds 736 registers on 99 leaves: the 704 ``bank_word`` bits of the eleven banks and
+the 32 ``reseed_data`` bits of the entropy pool. The one-stage move of the macros is kept.
+
+.. list-table:: Clock arrival on the routed grade, ``scripts/clock_report.py`` (run 26)
+   :header-rows: 1
+
+   * - corner
+     - late group, mean (ns)
+     - other ``core_clk`` registers, mean (ns)
+     - offset (ns)
+   * - slow
+     - 2.618
+     - 1.829
+     - 0.789
+   * - fast
+     - 1.140
+     - 0.799
+     - 0.340
+
+The built offset at the slow corner is larger than the planned 0.45 ns. The smallest delay cell
+(``sg13g2_dlygate4sd1_1``) was tried once (run 26), and with it the route after repair ran one track
+short, so ``sg13g2_dlygate4sd3_1`` is kept. The paths that start at a late register pay for the
+offset. The bank register's next stage over the read bus has +0.895 ns at sign-off (run 26), and
+the scan links into the late registers are repaired for hold in the shift mode. The sign-off checks
+hold with the offset at both corners in both modes.
+
+No port register is clocked late. The scan stitching keeps the late registers off the chain ends
+(``flow/scan_stitch.tcl``), because a late register at a chain end is a port register of its
+``scan_in`` or ``scan_out``, and with one there the sign-off's port skew reached 0.654 ns against
+its limit of 0.5 ns. The sign-off configuration therefore declares no register clocked apart from
+its port (no ``[[timing.offset]]`` entry).
+
+Path classes
+~~~~~~~~~~~~
+
+Release 1.2's routed database, timed at 5.88 ns on the sign-off's parasitics of that layout
+(run 25), fails 883 setup endpoints (WNS -0.341 ns, TNS -75.687 ns) in three classes. The classes
+are those of ``scripts/path_classes.py``. The table gives each class of the grade with its figure in
+run 25, the fix, and its worst setup slack in the sign-off of the grade (run 26).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 32 22
+
+   * - class
+     - run 25, 1.2's layout at 5.88 ns
+     - fix
+     - sign-off, run 26
+   * - SRAM read into the bank and pool registers
+     - 517 endpoints, worst -0.341 ns
+     - the late group's clock offset (above)
+     - no failing endpoint
+   * - bank register to its next stage over the read bus
+     - passes
+     - none, it pays the offset
+     - +0.895 ns
+   * - inputs ``din_valid``, ``din_beat``
+     - 365 endpoints, worst -0.3175 ns
+     - ``grade/din_take.patch`` (below)
+     - +0.164 ns, and ``din_data`` +0.279 ns
+   * - output ``alarm``
+     - 1 endpoint, -0.193 ns
+     - the alarm's cone placed beside its pin
+     - +1.061 ns
+   * - input ``key_valid``
+     - +0.112 ns
+     - none
+     - +0.373 ns
+   * - lanes, linear layer and key adder
+     - +0.787 ns
+     - none
+     - +0.467 ns
+   * - crossing bounds
+     - +3.61 ns
+     - none
+     - +3.878 ns
+   * - ``core_rst_n`` bound
+     - +1.94 ns
+     - none
+     - +2.798 ns
+   * - reset release into the registers (recovery)
+     - +1.316 ns
+     - none
+     - +1.300 ns
+
+The crossing bounds and the ``core_rst_n`` bound are set to one ``core_clk`` period and shrink with
+it, which is why they are classes of their own although they pass by a wide margin.
+
+The ``din_valid`` and ``din_beat`` paths failed on the enables of the input buffer, which fan out
+over the 512 bits of its beat registers. The patch changes only ``chirk_din`` and fixes the fanout
+at its source in three steps.
+
+#. The beats that either copy of the framing expects are decoded from the registers alone
+   (``beat_due``), so ``din_valid`` and ``din_beat`` pass one gate to each beat's enable.
+#. The buffer's load enable is dropped, since a half adds nothing unless its beat or its key word
+   is taken. The port's beat enable and data then meet the register's key sum at its last two
+   gates.
+#. Each group of 16 bits of a half takes separate copies of the beat enables (``first_group``,
+   ``beat_group``), which synthesis keeps apart, and no enable drives more than 16 registers.
+
+In the flow's timing of the grade (run 26) the worst placed setup went from -0.60 ns without the
+patch to -0.24 ns with the decode and -0.10 ns without the load enable, and the copies took the
+global route's worst from -0.86 to -0.22 ns. The patch changes no cycle count, and leaves the
+four-cycle product loop and the split of the control by share set as they are.
+
+``key_valid`` ends at the enable of the key store's clock gate ``u_write_gate``. The gate's clock
+arrives ahead of the register mean from which the port budgets count, so the path has less time
+than its window. The path is short, and it passes without a fix (+0.373 ns, run 26).
+
+The alarm's three copies and their vote (6 cells, of which 3 are registers) are moved beside the
+south ``alarm`` pin after the timing-driven placement (``pin_placed_ports`` in the grade's
+settings), so that the output window pays for the vote and not for a wire across the die.
