@@ -173,7 +173,7 @@ CI_DIR = $(BUILD)/ci
 
 TESTS = model-test sim-rtl signoff-function synth check-1.0-netlist eq eq-selftest audit-selftest check-copies check-copies-selftest \
         place eq-place check-floorplan check-floorplan-selftest utilization audit-place signoff-early \
-        final-checks check-1.0-def check-1.0-selftest check-floorplan-band-selftest netlist-cones-selftest \
+        final-checks check-1.0-def check-1.0-selftest path-classes-selftest check-floorplan-band-selftest netlist-cones-selftest \
         check-scan-shares-selftest scan-shift-selftest \
         netlist-four-state-selftest fault-campaign-netlist-selftest signoff-routed eco-test metal-test
 

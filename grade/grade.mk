@@ -181,3 +181,24 @@ grade-fault-campaign-netlist: $(GRADE_STAMP) grade-built
 grade-fault-campaign-netlist-selftest: $(GRADE_STAMP) grade-built
 	$(FAULT_NETLIST_TOOL_CHECK)
 	$(METAL_FAULT_NETLIST_COMMAND) --selftest --only 'u_seq\.u_control_[ab]\.busy$$' --points r5p9
+
+# The grade's first record (run 25): release 1.2's final layout timed at the grade's period on the
+# sign-off's own extraction of it, with the flow platform's cell views, which the sign-off reads,
+# and every failing endpoint sorted by path class.
+GRADE_FIRST_DIR = $(GRADE_DIR)/first_timing
+GRADE_FIRST_PARASITICS = $(METAL_SIGNOFF_OUT)/parasitics
+GRADE_FIRST_LIB_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+.PHONY: grade-first-timing path-classes-selftest
+
+grade-first-timing: $(METAL_FINAL).odb
+	$(if $(wildcard $(GRADE_FIRST_PARASITICS)/slow_1p08V_125C.spef),,$(error no sign-off extraction of 1.2 in $(GRADE_FIRST_PARASITICS)))
+	mkdir -p $(GRADE_FIRST_DIR)
+	PERIOD_DB=$(METAL_FINAL).odb PERIOD_SPEF_SLOW=$(GRADE_FIRST_PARASITICS)/slow_1p08V_125C.spef \
+	  PERIOD_SPEF_FAST=$(GRADE_FIRST_PARASITICS)/fast_1p32V_m40C.spef PERIOD_SDC=$(GRADE_SDC) PERIOD_OUT=$(GRADE_FIRST_DIR) \
+	  LAYOUT_SETTINGS= LAYOUT_LIB_DIR=$(GRADE_FIRST_LIB_DIR) $(PNR_RUN) flow/period_timing.tcl > $(GRADE_FIRST_DIR)/period_timing.log 2>&1 \
+	  || { tail -20 $(GRADE_FIRST_DIR)/period_timing.log; exit 1; }
+	$(PYTHON) scripts/path_classes.py $(GRADE_FIRST_DIR)/failing_endpoints.tsv --out $(GRADE_FIRST_DIR)/classes.tsv
+
+path-classes-selftest:
+	$(PYTHON) scripts/path_classes.py --selftest
