@@ -4,8 +4,9 @@ Runs
 Every run below was made from a clean clone of the commit named, with the make targets of the
 Makefile, but run 16, made in an unmodified checkout with an empty build folder, runs 18, 20 and
 23, made in the working checkout, and the first part of run 24, made there too before its
-clean-clone sign-off. Runs 18 to 20 are of release 1.1 (``chirk_aes_eco``) and runs 23 and 24 of
-release 1.2 (``chirk_aes_metal``) unless the row says otherwise. Timing is at slow_1p08V_125C with 5% derates and 200 ps of setup uncertainty, and hold is
+clean-clone sign-off. Runs 18 to 20 are of release 1.1 (``chirk_aes_eco``), runs 23 and 24 of
+release 1.2 (``chirk_aes_metal``) and run 26 of the 170 MHz grade (``chirk_aes_170``) unless the row
+says otherwise; runs 25 and 26 were made in the working checkout. Timing is at slow_1p08V_125C with 5% derates and 200 ps of setup uncertainty, and hold is
 the worst at the fast corner. Placement timing uses ideal clocks, so hold is not judged before the
 clock tree. Figures of the whole sign-off are the sign-off command's, on extracted parasitics; the
 others are the flow's. Area is the standard-cell area of the stage, without the 1.074 mm2 of SRAM.
@@ -273,6 +274,28 @@ others are the flow's. Area is the standard-cell area of the stage, without the 
      - 0
      - 2.007
      - :doc:`r24_metal_loops`
+   * - 25
+     - working tree of aaa97ad (release 1.2's final layout, unchanged)
+     - timing of release 1.2's routed layout at the 170 MHz grade's 5.88 ns, by path class (the
+       grade's first record; 883 failing endpoints)
+     - -0.341
+     - -75.687
+     - not judged
+     -
+     -
+     - 2.007
+     - :doc:`r25_grade_first_timing`
+   * - 26
+     - working tree of ddfad75 (``chirk_aes_170``)
+     - the 170 MHz grade from synthesis to a closed layout; the sign-off of the working tree
+       (SIGNOFF PASS)
+     - +0.164
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 2.028
+     - :doc:`r26_grade_closure`
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option (run 13, before that
 runs 11 and 8). ``runs/route.png`` is the flow's picture of the routed design of run 13
