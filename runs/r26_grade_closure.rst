@@ -1,5 +1,5 @@
 Run 26: the 170 MHz grade from a fresh synthesis to a closed layout
-==================================================================
+===================================================================
 
 The grade was synthesized at 5.88 ns from release 1.2's RTL and laid out by 1.0's stage scripts
 with its own constraints (``constraints/func_170.sdc``) and settings (``flow/settings_170.tcl``),
