@@ -367,7 +367,8 @@ covers:
        the file.
      - ``check-1.0-selftest`` fails the check on a DEF with one component moved, a missing netlist
        and an unreadable reference line. A 1.0 built with ``place_density`` 0.61 failed
-       ``check-1.0-def`` (DEF ``7e351e3d...`` against ``f9bbef82...``).
+       ``check-1.0-def`` (DEF ``7e351e3d...`` against ``f9bbef82...``), and passed again with 0.62
+       (run 26).
    * - G-4
      - The plan gave the port windows on mixed bases, and ``key_valid`` ends at the enable of a
        clock gate (``u_write_gate``), whose clock arrives ahead of the register mean from which the

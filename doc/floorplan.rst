@@ -15,7 +15,9 @@ The specification's outline is 62% utilization, and the limit derived from it is
 5.05 mm2. The floorplan stage sizes the core from the synthesized netlist, with each flip-flop
 counted at the placed area of its scan twin (``sg13g2_sdfrbpq_2`` is 65.3 um2 in the LEF against
 50.8 um2 for ``sg13g2_dfrbpq_2``), times a growth factor for the clock tree, the repairs and the
-tie cells, plus the macros. It stops when the die would exceed ``die_area_max``.
+tie cells, plus the macros. It stops when the die would exceed ``die_area_max``. The 170 MHz grade
+sets its own values in ``flow/settings_170.tcl``: 62.0% and a ceiling of 7 mm2, and channels of
+130 um between the rows of a band (``doc/specification.rst``).
 
 The growth is measured, not assumed. With the 0.75 ns transition limit and the sign-off's
 parasitics in the repairs, the routed cells of the last attempt of run 12 came to 1.155 times the
@@ -226,7 +228,10 @@ of at most 600 flops.
 
 A synchronizer's first stage (a flop fed from another clock, a port or a constant within three
 gates, that drives the data input of a flop of its own clock) is moved to sit just ahead of its
-second stage, so no chain ends on it and its output reaches no other flop. ``scan_en`` drives every
+second stage, so no chain ends on it and its output reaches no other flop. Where the clock tree
+stage clocks a group of registers late (``late_registers``, the 170 MHz grade's SRAM read
+registers), no chain begins or ends on one of them, since it would then be a port register on the
+late clock: the nearest flop of the domain whose move joins no shares takes the end. ``scan_en`` drives every
 scan enable through a buffer tree of fanout 8 at most, which the repair builds with the case
 analysis of the functional mode lifted. The ``scan_out`` ports of unused chains stay tied low.
 
@@ -313,7 +318,7 @@ form that the open tools and the sign-off read.
      - cells and macros over the core
 
 ``scripts/check_floorplan.py`` reads a DEF and the settings. It fails on an outline off the aspect
-range or over 5.05 mm2, a routed utilization outside 61 to 63% (a placed one only above 63%, since
+range or over ``die_area_max`` (5.05 mm2, and 7 mm2 for the 170 MHz grade), a routed utilization outside 61 to 63% (a placed one only above 63%, since
 the clock tree and the routed repairs still add cells), a macro out of its row, column or
 orientation or facing away from its channel, a macro in a gap column, a cell within a macro halo, a
 port off its side, stretch or layer, a supply pin off TopMetal1, any shape above TopMetal1, grid

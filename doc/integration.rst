@@ -430,12 +430,13 @@ coordinates. A chip floorplan made for releases 1.0 to 1.2 must therefore be red
 from the grade's abstract. The supply straps keep the width and pitch of section `Power`_, and
 across the wider core there are 36 for ``VDD`` and 37 for ``VSS`` (run 26).
 
-The 155 MHz design takes 164.96 mW on the sustained workload at the typical corner (run 24). The
-grade's power on the same workload is measured by its sign-off in run 26. The plan's estimate, which
-scales run 24's figure by the frequency, is about 181 mW, and it is not a measurement.
+The 155 MHz design takes 164.96 mW on the sustained workload at the typical corner (run 24), and
+the grade 187.91 mW (run 26). Scaling by the frequency alone would give about 181 mW, so the grade's
+larger repair and its late group's clock cells take about 7 mW more. The grade's static IR drop is
+0.18% on ``VDD`` and 0.23% on ``VSS`` (run 26).
 
-The grade's setup margin at the slow corner, which the chip's fill may use, is that of its sign-off
-(run 26), not the +0.233 ns of the 155 MHz layout.
+The grade's setup margin at the slow corner, which the chip's fill may use, is +0.164 ns (run 26),
+not the +0.233 ns of the 155 MHz layout.
 
 ``make grade-views`` writes the grade's hand-off set into ``build/grade/views``, and
 ``make signoff`` builds it after signing off the grade (``grade-signoff``, after 1.2). The set holds

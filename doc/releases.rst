@@ -1,11 +1,12 @@
 Releases
 ========
 
-Chirk-AES has three releases at 155 MHz. Release 1.0 is the block as designed, release 1.1 is a
-functional ECO on 1.0's routed database, and release 1.2 is a metal-only ECO on 1.1's final
-database. Each release carries the open items of the one before it, except where its section says
-otherwise. ``make signoff`` rebuilds 1.0, 1.1 and 1.2 from one checkout and runs their sign-offs
-and checks in that order. ``runs/index.rst`` gives the verdict of each run.
+Chirk-AES has three releases at 155 MHz and a 170 MHz grade. Release 1.0 is the block as designed,
+release 1.1 is a functional ECO on 1.0's routed database, and release 1.2 is a metal-only ECO on
+1.1's final database. Release 2.0 is 1.2's function at 170 MHz, a second implementation from a
+fresh synthesis. Each release carries the open items of the one before it, except where its section
+says otherwise. ``make signoff`` rebuilds 1.0, 1.1, 1.2 and the grade from one checkout and runs
+their sign-offs one at a time in that order, with the checks of each. ``runs/index.rst`` gives the verdict of each run.
 
 Release 1.0
 -----------
@@ -297,3 +298,29 @@ Release 1.2 adds these open items to those of 1.1:
 Release 1.2's scripts add no third copy of the duplicates listed for 1.1: ``flow/metal_route.tcl``
 takes its reports from ``flow/reports.tcl``, and ``scripts/metal_match.py`` reads Liberty through
 ``scripts/eco_match.py``.
+
+Release 2.0
+-----------
+
+Release 2.0 runs release 1.2's function with ``core_clk`` at 5.88 ns. The schedule and every cycle
+count stay, so a block takes 100 cycles (217.6 Mb/s) and its latency is 203 cycles. It is built
+from a copy of 1.2's sources with ``grade/din_take.patch`` applied after 1.2's patches, which
+rebuilds the input stream's beat enables and changes no cycle count, under its own constraints
+(``constraints/func_170.sdc``) and settings (``flow/settings_170.tcl``), in ``build/grade``. Its
+outline is sized from its own cells and is not 1.2's (``doc/integration.rst``), and the registers
+that take the SRAM read data are clocked late behind cells of their own (``doc/specification.rst``).
+
+Run 25 timed 1.2's layout at 5.88 ns and counted the failing classes before the grade was built.
+Run 26 built the grade and signed it off in the working checkout at commit 9235a63:
+``SIGNOFF PASS chirk_aes_170``, setup +0.1637 ns, hold +0.0959 ns, 187.91 mW, with the project's
+checks on its final layout and the RTL fault campaign. The README gives its targets against results.
+The clean-clone ``make signoff`` of all four designs has not run on it, so the release is not yet
+made.
+
+Release 2.0 adds these open items to those of 1.2:
+
+- The late group's offset is 0.789 ns at the slow corner, above the 0.45 ns that the reads need.
+- The worst slew is 0.7431 ns against the limit of 0.75 ns.
+- The flow reads the restricted cell views, up to 0.11 ns slower than the sign-off on port paths
+  (run 25).
+- ``constraints/func_170.sdc`` repeats ``constraints/func.sdc`` but for the period.

@@ -260,6 +260,23 @@ late group, the four-state run, the scan shift through all 29 chains, the cone c
 share check with its self-test, and the hand-off views with their checks (16 views) and
 self-test. The RTL fault campaign of the grade ran 7,469 runs with none in a failing class.
 
+Release 1.0 stays as released
+-----------------------------
+
+The grade's edits of the shared stage scripts keep 1.0's defaults, and the guard of
+``runs/r24_digests_1_0.txt`` compares 1.0's synthesized netlist and final DEF with run 24's. A
+scratch clone with ``place_density`` set to 0.61 in ``flow/config.tcl`` failed it, and the same
+clone with 0.62 passed:
+
+.. code-block:: text
+
+   check-digests: layout/6_final.def: SHA-256 differs, 7e351e3d19bafa86... against f9bbef82ead6bb3e...
+   check-digests: FAIL, 1 differences from runs/r24_digests_1_0.txt
+   check-digests: PASS, 1 file of build as in runs/r24_digests_1_0.txt
+
+Clean clones of commits 63d6efb and ddfad75, which hold the grade's flow changes, rebuilt 1.0 with
+the final DEF ``f9bbef82...`` and the synthesized netlist ``4e5f57fe...`` of run 24.
+
 Not checked in this run
 -----------------------
 
