@@ -146,12 +146,14 @@ GRADE_CHECK_VARIABLES = BUILD=$(GRADE_DIR)/checks FINAL_NETLIST=$(GRADE_FINAL).v
 grade-checks: grade-built $(GRADE_STAMP)
 	$(MAKE) $(GRADE_CHECK_VARIABLES) final-checks $(ECO_SCAN_SHARES_SELFTEST)
 
-# hand-off views of the grade, from its own database with its own constraints, by 1.0's recipe
-grade-views: grade-built
+# Hand-off views of the grade, from its own database with its own constraints, by 1.0's recipe.
+# In make signoff the grade's makes run one after another, since each checks the layout's stage
+# stamps.
+grade-views: grade-built $(if $(filter signoff grade-signoff,$(MAKECMDGOALS)),| grade-checks)
 	$(MAKE) $(GRADE_LIB_VARIABLES) $(GRADE_LAYOUT_VARIABLES) SDC_FUNC=$(GRADE_SDC) VIEWS_LAYOUT_DIR=$(GRADE_LAYOUT) \
 	  VIEWS_DIR=$(GRADE_DIR)/views VIEWS_WORK=$(GRADE_DIR)/views_work views views-selftest
 
-grade-picture: grade-built
+grade-picture: grade-built $(if $(filter signoff grade-signoff,$(MAKECMDGOALS)),| grade-views)
 	$(MAKE) $(GRADE_LAYOUT_VARIABLES) $(GRADE_LAYOUT)/route.png
 
 # The grade's fault campaigns are 1.2's, run with the copy's scripts on its RTL, fault benches and
