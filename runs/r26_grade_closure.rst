@@ -277,6 +277,24 @@ clone with 0.62 passed:
 Clean clones of commits 63d6efb and ddfad75, which hold the grade's flow changes, rebuilt 1.0 with
 the final DEF ``f9bbef82...`` and the synthesized netlist ``4e5f57fe...`` of run 24.
 
+CI
+--
+
+``make test`` now runs the grade's part in a make of its own beside the releases' tests: the
+grade's bench at 5.88 ns, its synthesis, its flow to the final database, the early and routed
+sign-off checks and the final netlist's equivalence. A clean clone of commit 9235a63, run by
+``.ci/run`` with an empty HOME, passed:
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL chirk_aes_170 (not signed off): 6 passed; ...      (grade_routed)
+   equivalence: exit 0: EQUIVALENT (exit 0)                          (grade-eq-final)
+   test: 31 passed, 0 failed
+   real    30m22.204s
+
+The grade's routed figures in CI equal those of the working checkout (setup +0.16366 ns, hold
++0.095867 ns). For its last 20 minutes the clean-clone sign-off of run 27 ran beside it.
+
 Not checked in this run
 -----------------------
 
