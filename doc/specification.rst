@@ -630,7 +630,7 @@ run 25, the fix, and its worst setup slack in the sign-off of the grade (run 26)
    * - SRAM read into the bank and pool registers
      - 517 endpoints, worst -0.341 ns
      - the late group's clock offset (above)
-     - no failing endpoint
+     - +0.484 ns
    * - bank register to its next stage over the read bus
      - passes
      - none, it pays the offset
