@@ -310,12 +310,15 @@ rebuilds the input stream's beat enables and changes no cycle count, under its o
 outline is sized from its own cells and is not 1.2's (``doc/integration.rst``), and the registers
 that take the SRAM read data are clocked late behind cells of their own (``doc/specification.rst``).
 
-Run 25 timed 1.2's layout at 5.88 ns and counted the failing classes before the grade was built.
-Run 26 built the grade and signed it off in the working checkout at commit 9235a63:
-``SIGNOFF PASS chirk_aes_170``, setup +0.1637 ns, hold +0.0959 ns, 187.91 mW, with the project's
-checks on its final layout and the RTL fault campaign. The README gives its targets against results.
-The clean-clone ``make signoff`` of all four designs has not run on it, so the release is not yet
-made.
+Release 2.0 is commit b053bb0. Run 25 timed 1.2's layout at 5.88 ns and counted the failing
+classes before the grade was built, and run 26 built the grade and closed it in the working
+checkout. The whole sign-off of a clean clone of b053bb0 (run 27, 116 minutes) rebuilt all four
+designs and ended with ``SIGNOFF PASS`` for ``chirk_aes_170``, ``chirk_aes_metal``,
+``chirk_aes_eco`` and ``chirk_aes``, the lock compared in all four, with every project check on each
+and both fault campaigns on each (7,469 RTL runs and 5,474 netlist runs on the grade, none in a
+failing class). The grade's figures: setup +0.1637 ns, hold +0.0959 ns, worst slew 0.7431 ns,
+187.91 mW, 5.101 mm2 at 62.03%, 81,865 synthesized cells. The README gives its targets against
+results.
 
 Release 2.0 adds these open items to those of 1.2:
 

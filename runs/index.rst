@@ -5,8 +5,8 @@ Every run below was made from a clean clone of the commit named, with the make t
 Makefile, but run 16, made in an unmodified checkout with an empty build folder, runs 18, 20 and
 23, made in the working checkout, and the first part of run 24, made there too before its
 clean-clone sign-off. Runs 18 to 20 are of release 1.1 (``chirk_aes_eco``), runs 23 and 24 of
-release 1.2 (``chirk_aes_metal``) and run 26 of the 170 MHz grade (``chirk_aes_170``) unless the row
-says otherwise; runs 25 and 26 were made in the working checkout. Timing is at slow_1p08V_125C with 5% derates and 200 ps of setup uncertainty, and hold is
+release 1.2 (``chirk_aes_metal``) and runs 26 and 27 of the 170 MHz grade (``chirk_aes_170``) unless
+the row says otherwise; runs 25 and 26 were made in the working checkout. Timing is at slow_1p08V_125C with 5% derates and 200 ps of setup uncertainty, and hold is
 the worst at the fast corner. Placement timing uses ideal clocks, so hold is not judged before the
 clock tree. Figures of the whole sign-off are the sign-off command's, on extracted parasitics; the
 others are the flow's. Area is the standard-cell area of the stage, without the 1.074 mm2 of SRAM.
@@ -296,6 +296,17 @@ others are the flow's. Area is the standard-cell area of the stage, without the 
      - 0
      - 2.028
      - :doc:`r26_grade_closure`
+   * - 27
+     - clean clone of b053bb0 (the release 2.0 commit)
+     - SIGNOFF PASS for ``chirk_aes_170``, ``chirk_aes_metal``, ``chirk_aes_eco`` and ``chirk_aes``
+       from one clean clone, the lock compared, and every project check on all four (116 min)
+     - +0.164
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 2.028
+     - :doc:`r27_signoff_release_2_0`
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option (run 13, before that
 runs 11 and 8). ``runs/route.png`` is the flow's picture of the routed design of run 13
