@@ -293,7 +293,9 @@ sign-off checks and the final netlist's equivalence. A clean clone of commit 923
    real    30m22.204s
 
 The grade's routed figures in CI equal those of the working checkout (setup +0.16366 ns, hold
-+0.095867 ns). For its last 20 minutes the clean-clone sign-off of run 27 ran beside it.
++0.095867 ns). For its last 20 minutes the clean-clone sign-off of run 27 ran beside it. A second
+rehearsal, of commit 66610ce after run 27 with nothing else running, passed in 23 min 24 s
+(``test: 31 passed, 0 failed``).
 
 Not checked in this run
 -----------------------
