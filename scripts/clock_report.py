@@ -110,10 +110,27 @@ foreach clock [all_clocks] {{
   set least ""
   set most ""
   set total 0.0
+  # the registers that the clock tree stage clocks late, against the clock's other registers
+  set late {{}}
+  set others {{}}
   dict for {{pin_name pin}} $sinks {{
     set arrival [get_property $pin arrival_max_rise]
     if {{$arrival eq "" || $arrival > 1e20}} {{
       continue
+    }}
+    if {{[llength $::late_registers]}} {{
+      set cell [string map {{\\ {{}}}} [get_full_name [get_cells -of_objects $pin]]]
+      set member 0
+      foreach pattern $::late_registers {{
+        if {{[string match $pattern $cell]}} {{
+          set member 1
+        }}
+      }}
+      if {{$member}} {{
+        lappend late $arrival
+      }} else {{
+        lappend others $arrival
+      }}
     }}
     incr count
     set total [expr {{$total + $arrival}}]
@@ -148,38 +165,15 @@ foreach clock [all_clocks] {{
   set skew [expr {{[dict exists $skews $name] ? [dict get $skews $name] : "-"}}]
   puts "CLOCK\t$name\t$count\t$least\t[expr {{$total / $count}}]\t$most\t$skew\t$worst_slew\t$worst_pin\t[dict size $tree]\t$limit\t$over"
 
-  # the registers that the clock tree stage clocks late, against the clock's other registers
-  foreach {{group patterns}} [list late $::late_registers] {{
-    if {{[llength $patterns] == 0}} {{
-      continue
-    }}
-    set inside {{}}
-    set outside {{}}
-    dict for {{pin_name pin}} $sinks {{
-      set arrival [get_property $pin arrival_max_rise]
-      if {{$arrival eq "" || $arrival > 1e20}} {{
-        continue
-      }}
-      set cell [string map {{\\ {{}}}} [get_full_name [get_cells -of_objects $pin]]]
-      set member 0
-      foreach pattern $patterns {{
-        if {{[string match $pattern $cell]}} {{
-          set member 1
-        }}
-      }}
-      if {{$member}} {{
-        lappend inside $arrival
-      }} else {{
-        lappend outside $arrival
-      }}
-    }}
-    if {{[llength $inside] == 0}} {{
-      puts "GROUP\t$group\t$name\t0\t-\t-\t-\t-"
-      continue
-    }}
-    set others [expr {{[llength $outside] ? [tcl::mathop::+ {{*}}$outside] / [llength $outside] : "-"}}]
-    puts "GROUP\t$group\t$name\t[llength $inside]\t[tcl::mathfunc::min {{*}}$inside]\t[expr {{[tcl::mathop::+ {{*}}$inside] / [llength $inside]}}]\t[tcl::mathfunc::max {{*}}$inside]\t$others"
+  if {{[llength $::late_registers] == 0}} {{
+    continue
   }}
+  if {{[llength $late] == 0}} {{
+    puts "GROUP\tlate\t$name\t0\t-\t-\t-\t-"
+    continue
+  }}
+  set others_mean [expr {{[llength $others] ? [tcl::mathop::+ {{*}}$others] / [llength $others] : "-"}}]
+  puts "GROUP\tlate\t$name\t[llength $late]\t[tcl::mathfunc::min {{*}}$late]\t[expr {{[tcl::mathop::+ {{*}}$late] / [llength $late]}}]\t[tcl::mathfunc::max {{*}}$late]\t$others_mean"
 }}
 """
 
