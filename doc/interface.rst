@@ -224,7 +224,8 @@ A block is four beats in the order 0, 1, 2, 3, with ``din_tag`` equal on all fou
 in a cycle in which ``din_valid`` and ``din_ready`` are both high. The port holds one block. Beats
 0 to 2 are taken as soon as the buffer has room. The last beat is taken only when the block can
 enter a slot in the next cycle, so a block can wait with three beats taken for as long as both
-slots are busy.
+slots are busy. With a slot free, the last beat of a block whose slot is valid at its beat 0 can be
+taken from the 17th cycle after that beat, and that of a block with no key from the 6th.
 
 A beat 0 always starts a new block and discards any beats already taken of an unfinished one. A
 beat whose ``din_beat`` is not the next one expected is dropped, and sets the sticky status bit
@@ -237,7 +238,7 @@ Key slots
 ---------
 
 A round key is loaded as 44 beats, round 0 beat 0 first and round 10 beat 3 last. Beats of one
-load may come in any order after the first, and beats of loads of several slots may be interleaved.
+load may come in any order between the first and the last, and beats of loads of several slots may be interleaved.
 Each slot has a valid and a loading bit.
 
 - A beat of round 0 beat 0 starts a load. The slot becomes loading and not valid. A second such beat
@@ -245,14 +246,16 @@ Each slot has a valid and a loading bit.
 - Any other beat for a slot that is not loading is dropped, and sets the sticky status bit KEYSEQ.
 - The slot becomes valid, and stops loading, when its round 10 beat 3 has been written.
 - ``core_rst_n`` clears every valid and loading bit.
-- Writing KEY_CANCEL with a slot number clears that slot's loading bit. The slot is then neither
-  valid nor loading.
+- Writing KEY_CANCEL with a slot number clears that slot's loading bit. A loading slot is then
+  neither valid nor loading, and a valid slot stays valid. A beat of that slot that waits in the key
+  port is dropped.
 
 A block takes its slot's state when its beat 0 is taken. A block whose slot is valid then is an
 admitted block, and it runs with the key that the slot held at that time, however long it waits. A
 load into that slot writes nothing until every admitted block of the slot has left its slot. The key
-port holds one beat, so ``key_ready`` stays low meanwhile. The longest such wait is two block times
-and a beat, 410 cycles at eight lanes.
+port holds one beat, so ``key_ready`` stays low meanwhile. With every beat offered as soon as it can be
+taken, the longest such wait is two block times and a beat, 410 cycles at eight lanes and 730 at
+four.
 
 A block whose slot is loading when its beat 0 is taken waits, with beats 0 to 2 taken and no key
 added, until the slot becomes valid, and then runs with the new key. If the load is cancelled, the
@@ -260,13 +263,14 @@ block is answered as a block with no key.
 
 A block whose slot is neither valid nor loading is a block with no key. It runs through the design
 with the normal latency, and its result is a zero block with ``dout_fault`` set. It sets the sticky
-status bit NOKEY, and it does not raise ``alarm``.
+status bit NOKEY, and it does not raise ``alarm``. A block that a new beat 0 discards before its last
+beat may leave NOKEY clear.
 
 ``key_ready`` is low while ``core_rst_n`` is asserted. It falls in the cycle after a beat is taken
 and rises again once that beat is written. When no bound block and no scheduled read delays the
 write, it is high again in the third cycle after the beat was taken, and in the fourth for the first
 beat of a load into a valid slot, which waits one cycle more for a block that binds to the old key
-in the cycle of the beat.
+in the cycle of the beat. After a beat that is dropped it is high again in the second cycle.
 
 Output port
 -----------
@@ -340,9 +344,11 @@ unseeded. Each must fold in nine pool words and then run 32 cycles before the st
 rises, and ``din_ready`` stays low until it does. Pool words are handed out one a cycle, to the
 lanes in turn, as they arrive, until every generator reports seeded. At eight lanes seeding takes
 at least 72 pool words, and the words that arrive during the last generator's 32 cycles of warm-up
-are handed out as well (77 when words arrive in every ``trng_clk`` cycle).
+are handed out as well (77 at 155 MHz and 76 at 170 MHz when words arrive in every ``trng_clk``
+cycle; at four lanes at least 36 words, 41 at 155 MHz).
 
-Once seeded, one lane in turn folds in a new pool word every RESEED_INTERVAL cycles, while it runs.
+Once seeded, one lane in turn folds in a new pool word every RESEED_INTERVAL cycles, whether or not
+blocks are in flight.
 When the pool is empty at that time, the reseed is skipped and counted in SKIPPED_RESEEDS. A reseed
 read and a pool write in the same cycle are both done, the write one cycle later.
 
@@ -352,7 +358,7 @@ Register port
 An access is a four-phase handshake on ``cfg_clk``. The host raises ``cfg_req`` with ``cfg_we``,
 ``cfg_addr`` and ``cfg_wdata`` held stable. The block performs the access in the core clock domain
 and raises ``cfg_ack``, with ``cfg_rdata`` valid for a read. The host then drops ``cfg_req``, and
-the block drops ``cfg_ack``. The next request may start once ``cfg_ack`` is low. ``cfg_ack`` rises
+the block drops ``cfg_ack`` at the first rising edge of ``cfg_clk`` at which ``cfg_req`` is low. The next request may start once ``cfg_ack`` is low. ``cfg_ack`` rises
 five ``cfg_clk`` cycles after the edge that takes ``cfg_req``, or six when a synchronizer takes an
 extra cycle. This holds for a request taken from the fifth rising edge of ``cfg_clk`` after the
 release of ``cfg_rst_n`` and of ``core_rst_n``, and an earlier request can be acknowledged later. A write returns ``cfg_rdata`` as 0, and ``cfg_rdata`` keeps its value after ``cfg_ack``
@@ -405,7 +411,8 @@ falls.
      - RESEED_INTERVAL
      - RW
      - 256
-     - bits 15 to 0, cycles between reseeds; values below 16 act as 16
+     - bits 15 to 0, cycles between reseeds. Values below 16 act as 16, and a new value also applies
+       to the count in progress.
    * - 0x20
      - KEY_VALID
      - RO
@@ -429,7 +436,8 @@ falls.
 
 STATUS bits 0, 1 and 5 follow the design. Bits 2, 3, 4 and 6 are sticky and are cleared by writing
 1 to them. An event in the same cycle as the clear leaves the bit set. Counters saturate. Addresses
-not listed read as 0 and ignore writes. A read returns the value in the core cycle of the access.
+not listed read as 0 and ignore writes. Bits that the table does not give read as 0, and so do the
+write-only registers. A read returns the value in the core cycle of the access.
 
 Release 1.1
 ~~~~~~~~~~~
@@ -482,7 +490,7 @@ written as 1 in the core cycle of the access, and an event in the same cycle as 
 the bit set. ``core_rst_n`` clears ALARM_CAUSE, and ``cfg_rst_n`` alone does not. ALARM_CLEAR does
 not change ALARM_CAUSE, and a write to ALARM_CAUSE does not change ``alarm``, FAULT_COUNT or STATUS.
 An alarm raised by one of the six causes after the last clear of ALARM_CAUSE therefore always leaves
-at least one bit set. Bits 31 to 6 read as 0.
+at least one bit set.
 
 The alarm is held in three flip-flops, and ``alarm`` and the STATUS bit carry their majority. Each
 copy takes the majority back at every ``core_clk`` edge (a new fault sets all three, and ALARM_CLEAR
@@ -554,7 +562,9 @@ order and at any time, alone or together.
      - blocks in flight and their results, key valid and loading bits, generators, pool level,
        alarm, status and all registers
      - pool and key bank contents (unreachable)
-     - a register access is held and performed once the core leaves reset; entropy words are dropped
+     - a register access is held and performed once the core leaves reset. An access whose
+       ``cfg_ack`` rises at the first or second ``cfg_clk`` edge of the reset was performed before
+       it, and the reset clears what it wrote. Entropy words are dropped.
    * - ``cfg_rst_n``
      - the register port's handshake
      - all core state and registers
@@ -571,8 +581,8 @@ low during ``core_rst_n``. ``cfg_ack`` stays low during ``cfg_rst_n``, and a req
 
 A beat offered in the first cycle after ``core_rst_n`` is released is not taken, because
 ``din_ready`` stays low until seeding ends. A round-key beat is taken from the third ``core_clk``
-cycle after release. A register request made in the first ``cfg_clk`` cycle after ``cfg_rst_n`` is
-released, with ``core_rst_n`` high, is served, and ``cfg_ack`` rises at the tenth rising edge of
+cycle after release. A register request raised before the second rising edge of ``cfg_clk`` after
+``cfg_rst_n`` is released, with ``core_rst_n`` high, is served, and ``cfg_ack`` rises at the tenth rising edge of
 ``cfg_clk`` after the release, or at the eleventh when a synchronizer takes an extra cycle.
 
 Scan

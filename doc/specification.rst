@@ -281,7 +281,8 @@ whose copies differ is dropped and ends the loads of both slots it names, as KEY
 
 Round key 0 is read from bank 0 by the input buffer, which is the only reader of bank 0. The reads
 of a block follow a step counter that starts when the block's slot lookup finds the slot valid, one
-counter for each set.
+counter for each set. The lookup is made in the cycle after beat 0 is taken, and again in each cycle
+while the slot is loading.
 
 .. list-table::
    :header-rows: 1
