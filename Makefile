@@ -47,7 +47,6 @@ AUDIT_DIR = $(BUILD)/audit
 
 -include flow/layout.mk
 include tests/fault/fault.mk
-include eco/eco.mk
 include grade/grade.mk
 
 FINAL_NETLIST ?= $(BUILD)/layout/6_final.v
@@ -173,24 +172,25 @@ CI_DIR = $(BUILD)/ci
 
 TESTS = model-test sim-rtl signoff-function synth check-1.0-netlist eq eq-selftest audit-selftest check-copies check-copies-selftest \
         place eq-place check-floorplan check-floorplan-selftest utilization audit-place signoff-early \
-        final-checks check-1.0-def check-1.0-selftest path-classes-selftest check-floorplan-band-selftest netlist-cones-selftest \
+        final-checks check-1.0-def check-1.0-selftest check-floorplan-band-selftest netlist-cones-selftest \
         check-scan-shares-selftest scan-shift-selftest \
-        netlist-four-state-selftest fault-campaign-netlist-selftest signoff-routed eco-test metal-test
+        netlist-four-state-selftest fault-campaign-netlist-selftest signoff-routed
 
-# The releases' tests run in order, and the grade's in a make of its own beside them, whose log is
+# Release 1.0's tests run in order, and each grade's in a make of its own beside them, whose log is
 # shown at the end. make stops at the first failure, so reaching the end means every step passed.
-GRADE_TEST_LOG = $(CI_DIR)/grade_test.log
-
 test:
 	@mkdir -p $(CI_DIR)
-	@$(MAKE) grade-test > $(GRADE_TEST_LOG) 2>&1 & grade=$$!; \
+	@pids=""; for test in $(GRADE_TESTS); do \
+	  $(MAKE) $$test > $(CI_DIR)/$$test.log 2>&1 & pids="$$pids $$!"; \
+	done; \
 	$(MAKE) $(TESTS); status=$$?; \
-	wait $$grade; grade_status=$$?; \
-	echo "grade-test: last lines of $(GRADE_TEST_LOG)"; tail -n 40 $(GRADE_TEST_LOG); \
-	if [ $$status -ne 0 ] || [ $$grade_status -ne 0 ]; then \
-	  echo "test: failed, the releases' tests with exit $$status and the grade's with exit $$grade_status"; exit 1; \
+	failed=""; set -- $(GRADE_TESTS); \
+	for pid in $$pids; do wait $$pid || failed="$$failed $$1"; shift; done; \
+	for test in $(GRADE_TESTS); do echo "$$test: last lines of $(CI_DIR)/$$test.log"; tail -n 30 $(CI_DIR)/$$test.log; done; \
+	if [ $$status -ne 0 ] || [ -n "$$failed" ]; then \
+	  echo "test: failed, 1.0's tests with exit $$status, and the grades' tests that failed:$${failed:- none}"; exit 1; \
 	fi
-	@echo "test: $(words $(TESTS) grade-test) passed, 0 failed"
+	@echo "test: $(words $(TESTS) $(GRADE_TESTS)) passed, 0 failed"
 
 model-test:
 	$(MAKE) -C model all
@@ -262,16 +262,18 @@ EQ_FINAL_DIR = $(BUILD)/eq_final
 
 .PHONY: signoff signoff-run final-checks eq-final
 
-signoff: signoff-run final-checks fault-campaign fault-campaign-netlist views check-1.0-views views-selftest eco-signoff metal-signoff \
-         grade-signoff
-	@echo "signoff: the sign-off command and the project's checks finished on 1.0, 1.1, 1.2 and the 170 MHz grade; see $(SIGNOFF_OUT)/report.json, $(ECO_SIGNOFF_OUT)/report.json, $(METAL_SIGNOFF_OUT)/report.json and $(GRADE_SIGNOFF_OUT)/report.json"
+signoff: signoff-run final-checks fault-campaign fault-campaign-netlist views check-1.0-views views-selftest $(GRADE_SIGNOFFS)
+	@echo "signoff: the sign-off command and the project's checks finished on 1.0 and on both grades; see $(SIGNOFF_OUT)/report.json and $(foreach grade,$(GRADES),$(BUILD)/signoff/$(TOP)_$(grade)/report.json)"
 
 # SIGNOFF_RUN_ARGS=--record writes the run's figures to runs/signoff.csv, and --release applies
 # the release bars
 SIGNOFF_RUN_ARGS ?=
 
+# one sign-off run at a time, since each takes most of the machine
+SIGNOFF_ONE_AT_A_TIME = mkdir -p $(BUILD)/signoff && flock $(BUILD)/signoff/run.lock
+
 signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) -j 12 --out $(SIGNOFF_OUT) $(SIGNOFF_RUN_ARGS)
+	$(SIGNOFF_ONE_AT_A_TIME) signoff run $(SIGNOFF_CONFIG) -j 12 --out $(SIGNOFF_OUT) $(SIGNOFF_RUN_ARGS)
 
 # The sign-off's DRC alone with the kit's extra rules (over an hour, mostly on one core) or with its
 # density rules, each from a copy of the configuration with that one setting changed, in a folder of

@@ -1,8 +1,10 @@
 # floorplan
-# The outline is sized from the grade's own netlist at 62%, in the middle of the band, and is held
-# to the 7 mm2 ceiling.
+# The outline is release 2.0's, which was sized from its own netlist at 62%, in the middle of the
+# band, so that the grade keeps its footprint and pin places. It is held to the 7 mm2 ceiling.
 set utilization 62.0
 set die_area_max 7000000
+set die_width 2765.28
+set die_height 1844.64
 
 # macros
 # The bank registers and the clock delay cells of the late group crowd the channels between the
@@ -17,7 +19,7 @@ set place_slack_target -0.29
 set pin_placed_ports {alarm}
 
 # clock tree, routing and finish
-# The grade's flow runs beside 1.0's in CI, so the two stay within the machine's cores.
+# Each grade's flow runs beside 1.0's in CI, so the three stay near the machine's cores.
 set back_end_threads 6
 
 # clock tree

@@ -1,4 +1,4 @@
-# the modes at 155 MHz, which releases 1.0, 1.1 and 1.2 share
+# the modes at 155 MHz
 
 [[mode]]
 name = "func"

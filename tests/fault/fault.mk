@@ -3,7 +3,7 @@ PYTHON ?= python3
 FAULT_BUILD ?= build/fault
 FAULT_THREADS ?= 4
 
-# Release 1.1 points these at its patched copy (eco/fault.mk). --alarm-cause makes both campaigns
+# The grades point these at their copies (grade/grade.mk). --alarm-cause makes both campaigns
 # fail unless ID reads version 2, where every alarm must leave ALARM_CAUSE set.
 FAULT_RTL ?= rtl
 FAULT_TESTS ?= tests/fault
