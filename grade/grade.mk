@@ -219,7 +219,8 @@ GRADE_SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)_$(GRADE)
 
 .PHONY: grade-built grade-signoff grade-signoff-run grade-checks grade-views grade-picture
 
-grade-built:
+# the copy is made here first, so that this make and the one below never make it both at once
+grade-built: $(GRADE_STAMP)
 	$(MAKE) $(GRADE_LIB_VARIABLES) grade-synth grade-layout
 
 grade-signoff-run: grade-built $(GRADE_STAMP)
