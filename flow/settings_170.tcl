@@ -8,9 +8,11 @@ set die_height 1844.64
 
 # macros
 # The bank registers and the clock delay cells of the late group crowd the channels between the
-# rows of each band, and the global route after repair ran one track short at the mouth of the
-# south band's east gap with 1.0's channel of 120 um.
-set channel 130.0
+# rows of each band. With 1.0's channel of 120 um the global route ran one track short at the mouth
+# of the south band's east gap. With 130 um the netlist of release 2.1 left 1 to 14 gcell edges over
+# there and at the pin edge of bank 5, and with 140 um the route after repair detoured a read mux
+# net around a macro row (-0.85 ns).
+set channel 150.0
 
 # placement
 # within 5% of the period before the tree is built

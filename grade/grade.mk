@@ -144,8 +144,8 @@ grade-sim-cause-selftest: grade-sim-cause
 	done; \
 	exit $$missed
 
-# The binding run on the grade's RTL without the binding mend must end with BENCH FAIL and a nonzero
-# exit, on a late key_ready.
+# The bench's key load run, which holds key_ready to its cycle across slot hand-overs, must end with
+# BENCH FAIL and a nonzero exit on a late key_ready on the grade's RTL without the binding mend.
 GRADE_BINDING_SELFTEST_DIR = $(GRADE_DIR)/binding_selftest
 
 .PHONY: grade-binding-selftest
@@ -156,10 +156,10 @@ grade-binding-selftest: $(GRADE_STAMP)
 	cp -r $(GRADE_SRC)/rtl $(GRADE_BINDING_SELFTEST_DIR)/
 	patch -R -p1 -d $(GRADE_BINDING_SELFTEST_DIR) --no-backup-if-mismatch --batch < binding/rtl.patch
 	printf '%s\n' $(addprefix $(GRADE_BINDING_SELFTEST_DIR)/,$(RTL)) $(SIM_MODELS) $(GRADE_BENCH) > $(GRADE_BINDING_SELFTEST_DIR)/files.f
-	@$(SIM_RUN) -f $(GRADE_BINDING_SELFTEST_DIR)/files.f +define+FUNCTIONAL --top chirk_aes_tb --seed 1 +test=binding \
+	@$(SIM_RUN) -f $(GRADE_BINDING_SELFTEST_DIR)/files.f +define+FUNCTIONAL --top chirk_aes_tb --seed 1 +test=keyload \
 	  +period_ns=$(GRADE_PERIOD_NS) > $(GRADE_BINDING_SELFTEST_DIR)/binding.log 2>&1; status=$$?; \
 	  last=$$(grep -E "^BENCH (PASS|FAIL)$$" $(GRADE_BINDING_SELFTEST_DIR)/binding.log | tail -n 1); \
-	  late=$$(grep -c "BENCH FAIL: binding: .*key_ready low in cycle" $(GRADE_BINDING_SELFTEST_DIR)/binding.log); \
+	  late=$$(grep -c "BENCH FAIL: keyload: .*key_ready low in cycle" $(GRADE_BINDING_SELFTEST_DIR)/binding.log); \
 	  if [ $$status -ne 0 ] && [ "$$last" = "BENCH FAIL" ] && [ $$late -gt 0 ]; then \
 	    echo "binding self-test: the run failed without the mend ($$late late key_ready, exit $$status), as it must"; \
 	  else \
@@ -190,9 +190,9 @@ grade-layout: $(GRADE_SYNTH_NETLIST) $(WITHDRAWN)
 	$(MAKE) $(GRADE_LAYOUT_VARIABLES) $(GRADE_FINAL).gds
 
 # What CI runs of a grade, in a make of its own beside 1.0's tests, with restricted libraries of its
-# own so that no two makes rebuild each other's: the bench at the grade's period, the alarm cause
-# bench and its wrong RTLs, synthesis, the flow to the final database, the early and routed sign-off
-# checks, and the final netlist's equivalence.
+# own so that no two makes rebuild each other's: the bench at the grade's period, the key load run
+# without the binding mend, the alarm cause bench and its wrong RTLs, synthesis, the flow to the
+# final database, the early and routed sign-off checks, and the final netlist's equivalence.
 GRADE_LIB_VARIABLES = LIB_DIR=$(GRADE_DIR)/lib LAYOUT_LIB_DIR=$(GRADE_DIR)/lib
 GRADE_EQ_FINAL_DIR = $(GRADE_DIR)/eq_final
 
