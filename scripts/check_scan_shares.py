@@ -258,8 +258,8 @@ def check(netlist_path, cells, def_path=None):
         lines.append(f"FAIL no chain starts at {SCAN_IN}")
     lines.append(f"scan shares: {'PASS' if passed else 'FAIL'}, {len(joined)} of {sum(pairs.values())} links join "
                  f"two shares, {len(problems)} other problems ({time.time() - start:.0f} s)")
-    return passed, lines, {"netlist": netlist, "chains": chains, "share": share, "joined": joined,
-                           "problems": problems}
+    return passed, lines, {"netlist": netlist, "chains": chains, "share": share, "cones": cones,
+                           "joined": joined, "problems": problems}
 
 
 # self-test
@@ -341,9 +341,12 @@ def selftest(args, cells, folder):
         first = inner(lambda name: name == "a0", second[0])
         if first is None:
             raise CheckError("self-test: no chain holds a run of three flip-flops of a0")
-        # the a0 flop in the other place joins nothing unless the next flop's cone holds shares,
-        # which the cause bits other than bit 0 do not
-        cases.append(swap("behind", first, second, {(first[1], second[2])}))
+        # The a0 flop in the other place also joins the flop after it where that flop's cone is mixed
+        # and holds a1, as that of u_check.alarm_b does.
+        expected = {(first[1], second[2])}
+        if state["cones"][second[3]] is not None and "a1" in state["cones"][second[3]]:
+            expected.add((first[2], second[3]))
+        cases.append(swap("behind", first, second, expected))
 
     caught = all(cases)
     print(f"scan shares self-test: {'PASS' if caught else 'FAIL'}, the check failed on "
