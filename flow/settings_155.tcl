@@ -1,5 +1,5 @@
 # floorplan
-# Release 1.0's outline, so that the block keeps the footprint and pin places of releases 1.0 to 1.2.
+# Release 1.0's outline, so that the block keeps the footprint of releases 1.0 to 1.2.
 set die_width 2748.96
 set die_height 1833.30
 

@@ -1,6 +1,6 @@
 # floorplan
 # The outline is release 2.0's, which was sized from its own netlist at 62%, in the middle of the
-# band, so that the grade keeps its footprint and pin places. It is held to the 7 mm2 ceiling.
+# band, so that the grade keeps its footprint. It is held to the 7 mm2 ceiling.
 set utilization 62.0
 set die_area_max 7000000
 set die_width 2765.28
