@@ -54,7 +54,9 @@ run that covers it. A row whose cover is marked *planned* has no test in the rep
      - Valid and loading bits per slot, bound blocks finish with the old key, the load waits for
        them. ``key_ready`` is a flip-flop output, and ``din_ready`` the AND of two flip-flops, one
        for each control copy, with no path from an input.
-     - Bench runs ``keyload`` and ``nokey``. Port timing of ``din_ready`` and ``key_ready`` in the
+     - Bench runs ``keyload`` and ``nokey``; from releases 1.3 and 2.1 the ``keyload`` run also holds
+       ``key_ready`` to the third cycle after a key beat at five slot hand-overs, and it fails on the
+       RTL without the binding mend (``grade-binding-selftest``). Port timing of ``din_ready`` and ``key_ready`` in the
        sign-off runs on the routed design (run 6, and run 13 on the 5.05 mm2 outline, where ``din_ready`` has +2.02 ns and ``key_ready`` +1.26 ns of setup slack against their 2.9 and 3.2 ns budgets at the slow corner, and +0.43 and +0.58 ns of hold at the fast corner).
    * - DR-5
      - A reset of one domain alone leaves a crossing half-reset, so a toggle or FIFO pointer shows a
@@ -318,6 +320,12 @@ five findings and their covers:
        The listed limit itself is shown by the alarm cause bench's limit case. The campaigns do not
        flip ALARM_CAUSE (its bits are data targets), so they cannot reach the limit.
 
+The ECO layouts of releases 1.1 and 1.2 are outside the build since releases 1.3 and 2.1, which
+are new layouts. The covers of rows E-1 to E-5 and M-1 to M-5 that name make targets of those
+layouts, or CI steps of them, hold at commit a60fd70; the alarm cause bench, its wrong RTLs, the
+scan share self-test with a cause flip-flop behind a share and both fault campaigns with the
+ALARM_CAUSE and bare-clear judgements run on each grade.
+
 Release 2.0 (170 MHz grade)
 ---------------------------
 
@@ -344,7 +352,8 @@ covers:
        130 um, because at 120 um the global route after repair ran one track short at the mouth of
        the south band's east gap.
      - The floorplan and utilization checks on the grade's final layout (``grade-checks`` in
-       ``make signoff``): 62.03% routed (run 26).
+       ``make signoff``): 62.03% routed (run 26). Release 2.1 keeps this outline with channels of
+       150 um: 62.05% routed (29).
    * - G-2
      - The SRAM read offset was derived from the Liberty views alone, and a latency set on the
        registers' clock pins is only a figure for placement, since the tree builder does not build
@@ -405,10 +414,12 @@ covers:
        ``alarm`` 1), WNS -0.341 ns, TNS -75.687 ns. The classifier's self-test stops on four bad
        inputs.
 
-``make test`` runs the grade's tests (``grade-test``) in a make of its own beside the releases'
-tests: the sign-off's lock, design and bench checks with the grade's bench at 5.88 ns, synthesis,
-the flow to the final database, the sign-off's early check on the placement and its routed-design
-checks, and the equivalence of the final netlist with the grade's RTL. The time that this adds to
-CI is measured in run 26. ``make signoff`` runs the whole sign-off of the grade after 1.2's
-(``grade-signoff``), with the project's checks on its final layout, the equivalence of its final
-netlist, both fault campaigns and its hand-off views.
+``make test`` runs each grade's tests (``grade-test-155``, ``grade-test-170``) in a make of its own
+beside 1.0's tests: the sign-off's lock, design and bench checks with the grade's bench at its
+period, the key load run on the RTL without the binding mend, the alarm cause bench and its wrong
+RTLs, synthesis, the flow to the final database, the sign-off's early check on the placement and
+its routed-design checks, and the equivalence of the final netlist with the grade's RTL. The time
+of CI is measured in 29. ``make signoff`` runs the whole sign-off of each grade
+(``grade-signoff-155``, ``grade-signoff-170``), one sign-off run at a time, with the project's
+checks on its final layout, the equivalence of its final netlist, both fault campaigns and its
+hand-off views.

@@ -15,9 +15,11 @@ The specification's outline is 62% utilization, and the limit derived from it is
 5.05 mm2. The floorplan stage sizes the core from the synthesized netlist, with each flip-flop
 counted at the placed area of its scan twin (``sg13g2_sdfrbpq_2`` is 65.3 um2 in the LEF against
 50.8 um2 for ``sg13g2_dfrbpq_2``), times a growth factor for the clock tree, the repairs and the
-tie cells, plus the macros. It stops when the die would exceed ``die_area_max``. The 170 MHz grade
-sets its own values in ``flow/settings_170.tcl``: 62.0% and a ceiling of 7 mm2, and channels of
-130 um between the rows of a band (``doc/specification.rst``).
+tie cells, plus the macros. It stops when the die would exceed ``die_area_max``. A grade's settings
+can fix the die instead (``die_width``, ``die_height``): release 1.3 keeps 1.0's die
+(``flow/settings_155.tcl``), and release 2.1 keeps 2.0's, which was sized at 62.0% from 2.0's own
+netlist, under a ceiling of 7 mm2 and with channels of 150 um between the rows of a band
+(``flow/settings_170.tcl``, ``doc/specification.rst``).
 
 The growth is measured, not assumed. With the 0.75 ns transition limit and the sign-off's
 parasitics in the repairs, the routed cells of the last attempt of run 12 came to 1.155 times the

@@ -8,8 +8,11 @@ seen at the ports and registers, and it is the reference for the testbench.
 The chapter describes release 1.0. Release 1.1 adds one register, ALARM_CAUSE, reads version 2 in
 ID and holds the alarm in three flip-flops; the section `Release 1.1`_ gives these changes. Release
 1.2 lets ALARM_CLEAR take effect only while ALARM_CAUSE is 0 and reads version 3 in ID (section
-`Release 1.2`_). Release 2.0 is release 1.2 at 170 MHz, and the section `Release 2.0`_ gives its
-port timing. Every other statement holds for all four releases.
+`Release 1.2`_). Release 2.0 is release 1.2 at 170 MHz, and the section `Releases 2.0 and 2.1`_ gives
+the port timing at that clock. Releases 1.3 and 2.1 are release 1.2's function at 155 and 170 MHz,
+and the key port behaves in them exactly as `Key slots`_ gives; the section `Releases 1.3 and 2.1`_
+gives the one case in which the earlier releases differ. Every other statement holds for every
+release.
 
 Encoding
 --------
@@ -593,11 +596,11 @@ straight through. With ``scan_en`` high the flip-flops form S chains from ``scan
 ``scan_out[i]``, each chain in one clock domain and no longer than 600 flip-flops. The chain order is
 written by the layout flow.
 
-Release 2.0
------------
+Releases 2.0 and 2.1
+--------------------
 
-Release 2.0 runs ``core_clk`` at 170 MHz (5.88 ns). Its function, register map and ID (version 3)
-are those of release 1.2, and so are the schedule and every figure in cycles: one block every 100
+Releases 2.0 and 2.1 run ``core_clk`` at 170 MHz (5.88 ns). Their function, register map and ID
+(version 3) are those of releases 1.2 and 1.3, and so are the schedule and every figure in cycles: one block every 100
 cycles with both slots busy (217.6 Mb/s at 170 MHz) and 203 cycles from the last input beat to
 output beat 0. The port budgets keep their values in ns, so only the time left inside the block
 changes.
@@ -654,3 +657,14 @@ is 0.05 ns. The figures are those of the slow corner with 5% derates.
 
 ``cfg_clk`` (50 MHz), ``trng_clk`` (24 MHz) and the scan shift mode (every chain at 25 MHz, 12 ns
 budgets) are unchanged.
+
+Releases 1.3 and 2.1
+--------------------
+
+Releases 1.3 and 2.1 run release 1.2's function, with its register map and ID (version 3), at 155
+and 170 MHz. They differ from the earlier releases only in the cycle in which a block enters a slot
+that a block of another tag leaves. In releases 1.0 to 1.2 and 2.0 the key store then binds the
+entering block's tag with the admitted bit of the leaving block. A key beat of the entering block's
+slot can then be held for a cycle with no admitted block of that slot in flight, so that
+``key_ready`` rises in the fourth cycle after the beat instead of the third. A beat of the leaving
+block's slot, which has read its last round key by then, can be written a cycle early.

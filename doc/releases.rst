@@ -1,12 +1,17 @@
 Releases
 ========
 
-Chirk-AES has three releases at 155 MHz and a 170 MHz grade. Release 1.0 is the block as designed,
+Chirk-AES has four releases at 155 MHz and two at 170 MHz. Release 1.0 is the block as designed,
 release 1.1 is a functional ECO on 1.0's routed database, and release 1.2 is a metal-only ECO on
 1.1's final database. Release 2.0 is 1.2's function at 170 MHz, a second implementation from a
-fresh synthesis. Each release carries the open items of the one before it, except where its section
-says otherwise. ``make signoff`` rebuilds 1.0, 1.1, 1.2 and the grade from one checkout and runs
-their sign-offs one at a time in that order, with the checks of each. ``runs/index.rst`` gives the verdict of each run.
+fresh synthesis. Releases 1.3 and 2.1 are the current ones: 1.2's function with the key store
+binding mended, each a new layout from synthesis, at 155 MHz on 1.0's outline and at 170 MHz on
+2.0's. Each release carries the open items of the one before it, except where its section says
+otherwise. ``make signoff`` rebuilds 1.0, 1.3 and 2.1 from one checkout and runs their sign-offs
+one at a time, with the checks of each. The layouts of 1.1, 1.2 and 2.0 are no longer built: their
+scripts (``eco/eco.mk``, ``eco/metal.mk`` and the flow scripts that these name, and the first
+timing of the grade in run 25) stay in the tree, and ``make signoff`` at commit a60fd70 rebuilds
+and signs off all four earlier designs with them. ``runs/index.rst`` gives the verdict of each run.
 
 Release 1.0
 -----------
@@ -327,3 +332,89 @@ Release 2.0 adds these open items to those of 1.2:
 - The flow reads the restricted cell views, up to 0.11 ns slower than the sign-off on port paths
   (run 25).
 - ``constraints/func_170.sdc`` repeats ``constraints/func.sdc`` but for the period.
+
+Releases 1.3 and 2.1
+--------------------
+
+Releases 1.3 and 2.1 run release 1.2's function with the key store binding mended. In the cycle in
+which a block entered a slot, the slot's entry of the binding gave the admitted bit of the leaving
+block with the tag of the entering one, so a key beat of the entering block's slot could be held a
+cycle with no admitted block of that slot in flight, and ``key_ready`` then rose in the fourth cycle
+after the beat instead of the third (``doc/interface.rst``, section Releases 1.3 and 2.1). Each slot entry
+now gives only the block in the slot (``binding/rtl.patch``). The bench's key load run builds five
+such hand-overs and checks ``key_ready`` in the third cycle (``binding/tb.patch``); it fails on the
+RTL of 1.2 and 2.0 and passes with the mend, and ``make test`` runs it on the RTL without the mend
+to see it fail.
+
+Both are new layouts from synthesis, by 1.0's stage scripts with each grade's settings, and no ECO.
+Release 1.3 keeps 1.0's outline (``flow/settings_155.tcl``) and places the alarm's copies beside
+their pin as 2.0 did. Release 2.1 keeps 2.0's outline, with channels of 150 um
+between the rows of each band instead of 130 um (``flow/settings_170.tcl``). The ECO layouts of 1.1
+and 1.2 and the layout of 2.0 are outside the build from here on. Run 28 built and closed both grades
+in the working checkout (``runs/r28_binding_and_grades.rst``).
+
+Releases 1.3 and 2.1 are commit 6ed5818. The whole sign-off of a clean clone of that commit
+(run 29) rebuilt 1.0, 1.3 and 2.1 and ended with ``SIGNOFF PASS`` for all three, the lock compared
+in each, with every project check and both fault campaigns on each grade
+(``runs/r29_signoff_releases_1_3_2_1.rst``).
+
+.. list-table:: Targets of releases 1.3 and 2.1 against results
+   :header-rows: 1
+
+   * - target
+     - specification
+     - 1.3, 155 MHz
+     - 2.1, 170 MHz
+     - source
+   * - ``key_ready`` in the third cycle after a key beat at a slot hand-over
+     - when no bound block and no scheduled read delays the write
+     - five hand-overs pass; the run fails without the mend at offsets 0 and -1
+     - the same at 5.88 ns
+     - bench run ``keyload``, ``grade-binding-selftest``
+   * - setup, slow corner with OCV
+     - no negative slack
+     - +0.2105 ns
+     - +0.2478 ns
+     - run 29
+   * - hold, slow and fast corners
+     - no negative slack
+     - +0.0691 ns
+     - +0.0788 ns
+     - run 29
+   * - slew, slow corner
+     - at most 0.75 ns
+     - 0.6771 ns
+     - 0.7361 ns
+     - run 29
+   * - die area and outline
+     - at most 5.05 mm2 at 155 MHz and 7 mm2
+     - 5.04 mm2, 1.0's outline
+     - 5.10 mm2, 2.0's outline
+     - run 29
+   * - utilization
+     - 61 to 63%
+     - 62.16%
+     - 62.05%
+     - run 29
+   * - cells
+     - about 100,000
+     - 81,556 synthesized
+     - 81,847 synthesized
+     - run 29
+   * - fault campaigns
+     - no run in a failing class
+     - 7,469 runs on the RTL and 5,474 on the final netlist, none in any failing class
+     - 7,469 runs on the RTL and 5,474 on the final netlist, none in any failing class
+     - run 29
+
+Releases 1.3 and 2.1 close one item of the earlier releases, the late ``key_ready`` at a slot
+hand-over, and add these:
+
+- The key load run's hand-overs cover eight lanes, one key beat (round 5 beat 2) and offsets of two
+  cycles either side of the block's last beat.
+- ID reads version 3 as in 1.2 and 2.0, so software cannot tell a release with the mend from one
+  without it.
+- The pin placer chose the pins' places on their edges again, so 540 of 1.3's 593 pins stand
+  elsewhere than in 1.0, and 416 of 2.1's elsewhere than in 2.0.
+- The alarm cause self-test of ``grade/grade.mk`` repeats that of ``eco/metal.mk``, which stays as
+  released outside the build.

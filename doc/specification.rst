@@ -2,8 +2,8 @@ Specification
 =============
 
 Chirk-AES is a masked AES-128 encryption coprocessor with fault detection for a secure element. It
-is one flat block, ``chirk_aes``, on IHP SG13G2 at 155 MHz, and at 170 MHz in release 2.0 (section
-`170 MHz grade`_). Two blocks run at once in two slots, and every byte of the datapath is held as
+is one flat block, ``chirk_aes``, on IHP SG13G2 at 155 MHz, and at 170 MHz in releases 2.0 and 2.1
+(section `170 MHz grade`_). Two blocks run at once in two slots, and every byte of the datapath is held as
 two replicated sets of two shares, which gives first-order masking and detects any single fault. The
 ports and registers are given in ``doc/interface.rst``.
 
@@ -309,7 +309,8 @@ last step, so a block always becomes ready for its last beat 13 cycles after its
 Each slot has a valid bit and a loading bit, held twice, one copy for each set's lookup in the input
 buffer, and compared every cycle. Each block in flight (in the input buffer or in a slot) carries an
 admitted bit. A load beat of slot k is held in the write register while an admitted block with tag k
-is in flight. A load goes on while either copy says loading, and its writes stop only when both copies
+is in flight. The input buffer and each slot give the admitted bit and tag of their own block, and a
+block that enters a slot is still given by the input buffer in the cycle of its load. A load goes on while either copy says loading, and its writes stop only when both copies
 say valid, so that an upset of one copy can neither admit a block to a half-written key nor cut a load
 short. The two copies are equal again once the load ends.
 
@@ -450,13 +451,16 @@ a reset never arrives before the reset itself, whatever the synchronizers' laten
 170 MHz grade
 -------------
 
-Release 2.0 is release 1.2's function with ``core_clk`` at 5.88 ns (170 MHz). The schedule and
-every cycle count above hold unchanged, so a block takes 100 cycles with both slots busy
-(217.6 Mb/s at 170 MHz) and output beat 0 follows the last input beat by 203 cycles. The grade is a
-second implementation. It is synthesized and laid out anew from 1.2's sources, with
-``grade/din_take.patch`` applied after the patches of 1.1 and 1.2, under the constraints
+Releases 2.0 and 2.1 run the function of releases 1.2 and 1.3 with ``core_clk`` at 5.88 ns
+(170 MHz). The schedule and every cycle count above hold unchanged, so a block takes 100 cycles with
+both slots busy (217.6 Mb/s at 170 MHz) and output beat 0 follows the last input beat by 203 cycles.
+The grade is a second implementation. It is synthesized and laid out anew from the copy of the
+sources that the 155 MHz release of the same function reads, with ``grade/din_take.patch`` applied
+last, under the constraints
 ``constraints/func_170.sdc`` and the flow settings ``flow/settings_170.tcl``, which are read over
 ``flow/config.tcl``. The constraints differ from ``constraints/func.sdc`` in ``core_period`` alone.
+The figures of this section are release 2.0's (runs 25 and 26) unless they name release 2.1, whose
+sign-off figures are in ``doc/releases.rst``.
 
 Timing figures in this section are taken at the slow corner (1.08 V, 125 C) with 5% derates and
 0.2 ns setup uncertainty, unless a corner is named.
@@ -495,7 +499,8 @@ The floorplan stage sizes the core from the grade's synthesized netlist by the r
 ``doc/floorplan.rst``: every flip-flop at the area of its scan twin, times the growth of 1.155 that
 release 1.0 measured from synthesis to the routed design, plus the macros. The grade's die is held
 to the 7 mm2 ceiling and not to 5.05 mm2, so it is sized at 62.0%, the middle of the band, rather
-than at 1.0's 62.6%.
+than at 1.0's 62.6%. Release 2.1 keeps 2.0's outline (``die_width`` and ``die_height`` in the
+grade's settings), which its own cells would have made 0.96 um narrower.
 
 .. list-table::
    :header-rows: 1
@@ -533,10 +538,12 @@ than at 1.0's 62.6%.
 
 The die is 16.32 um wider and 11.34 um taller than the 155 MHz die (2,748.96 x 1,833.30 um). The
 macros stand in 1.0's two bands, placed by the same query (``flow/macros.tcl``) with their pin
-edges facing the channel between the two rows of a band. That channel is 130 um in the grade,
-10 um more than in 1.0, because with 120 um the global route after repair ran one track short at
-the mouth of the south band's east gap column, where the bank registers and the late group's clock
-cells (below) crowd the channel. The pins keep their sides, layers and order and are spread over
+edges facing the channel between the two rows of a band. That channel is 150 um in release 2.1 and
+was 130 um in 2.0, against 120 um in 1.0, because the bank registers and the late group's clock
+cells (below) crowd it. With 120 um the global route after repair ran one track short at the mouth
+of the south band's east gap column, with 130 um release 2.1's netlist left gcell edges over
+capacity there, and with 140 um the route after repair took a read mux net around a macro row
+(run 28). The pins keep their sides and layers and are spread over
 the new edges (``doc/integration.rst``).
 
 SRAM read offset
@@ -583,21 +590,29 @@ the tree the clock tree stage puts a delay cell (``sg13g2_dlygate4sd3_1``) and a
 The late group holds 736 registers on 99 leaves: the 704 ``bank_word`` bits of the eleven banks and
 the 32 ``reseed_data`` bits of the entropy pool. The one-stage move of the macros is kept.
 
-.. list-table:: Clock arrival on the routed grade, ``scripts/clock_report.py`` (run 26)
+.. list-table:: Clock arrival on the routed grade, ``scripts/clock_report.py`` (2.0: run 26, 2.1: run 28)
    :header-rows: 1
 
-   * - corner
+   * - release, corner
      - late group, mean (ns)
      - other ``core_clk`` registers, mean (ns)
      - offset (ns)
-   * - slow
+   * - 2.0, slow
      - 2.618
      - 1.829
      - 0.789
-   * - fast
+   * - 2.0, fast
      - 1.140
      - 0.799
      - 0.340
+   * - 2.1, slow
+     - 2.698
+     - 1.889
+     - 0.808
+   * - 2.1, fast
+     - 1.194
+     - 0.839
+     - 0.355
 
 The built offset at the slow corner is larger than the planned 0.45 ns. The smallest delay cell
 (``sg13g2_dlygate4sd1_1``) was tried once (run 26), and with it the route after repair ran one track
