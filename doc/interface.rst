@@ -227,8 +227,8 @@ A block is four beats in the order 0, 1, 2, 3, with ``din_tag`` equal on all fou
 in a cycle in which ``din_valid`` and ``din_ready`` are both high. The port holds one block. Beats
 0 to 2 are taken as soon as the buffer has room. The last beat is taken only when the block can
 enter a slot in the next cycle, so a block can wait with three beats taken for as long as both
-slots are busy. With a slot free, the last beat of a block whose slot is valid at its beat 0 can be
-taken from the 17th cycle after that beat, and that of a block with no key from the 6th.
+slots are busy. With a slot free, the last beat can be taken from the fourth cycle after beat 2,
+and that of a block whose slot is valid at its beat 0 not before the 17th cycle after beat 0.
 
 A beat 0 always starts a new block and discards any beats already taken of an unfinished one. A
 beat whose ``din_beat`` is not the next one expected is dropped, and sets the sticky status bit
