@@ -330,6 +330,17 @@ others are the flow's. Area is the standard-cell area of the stage, without the 
      - 0
      - 1.997 (1.3), 2.029 (2.1)
      - :doc:`r29_signoff_releases_1_3_2_1`
+   * - 30
+     - clean clone of e88c650
+     - CI alone: ``test: 29 passed, 0 failed`` in 31 min 32 s, with 1.0's and both grades' routed
+       checks
+     - +0.2326 (1.0), +0.2105 (1.3), +0.2478 (2.1)
+     - 0
+     - +0.0859 (1.0), +0.0691 (1.3), +0.0788 (2.1)
+     - not judged
+     - not run
+     - 2.001 (1.0), 1.997 (1.3), 2.029 (2.1)
+     - :doc:`r30_ci_alone`
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option (run 13, before that
 runs 11 and 8). ``runs/route.png`` is the flow's picture of the routed design of run 13
